@@ -1,0 +1,174 @@
+========================
+Tahoua-RPE design review
+========================
+
+The architecture was reviewed before design work by reviewers who had no
+part in it and were given only the statement of work and the architecture
+itself. They tried to break it by working concrete cases through it step by
+step: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans and the design's own
+hazards. They recomputed its budgets and reported only faults that they
+could show with a failing case. R1 to R16 came from that review and R17 to
+R22 from a second reading after the first fixes. Every fix below is part of
+the Tahoua-RPE specification, and each finding is covered by a testbench run
+(``+test=NAME``) or a flow run. Later changes to the architecture get the
+same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 35 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Width 4, a late descriptor checked at ``now = 4k+3`` gets bucket k,
+       the drain pointer moves to k+1 and the insert waits 2,048 ticks for
+       the ring to come round
+     - serious
+     - Inserts behind the drain pointer go to its bucket, and the pointer
+       leaves a bucket only when ``now`` has passed its end and its last
+       claim saw no insert
+     - ``late``
+   * - R2
+     - Width 8, bucket k full, A and B tie at ``8k+5``. A carries to k+1,
+       k is claimed, and B lands in k and leaves first
+     - serious
+     - A closed bit on every bucket an insert passes over, cleared when the
+       drain pointer leaves it
+     - ``loop``
+   * - R3
+     - Width 1, three inserts to one SRAM while claims hold its port. A
+       one-entry buffer loses the third write
+     - serious
+     - Write buffers, claim reads served from the buffer, inserts held
+       before the loop (sized in R17)
+     - ``buffers``
+   * - R4
+     - The output stalls while the flow table data is on the SRAM output.
+       The gated register misses it and the frame is edited with X or the
+       next frame's entry
+     - serious
+     - An ungated register captures read data in the cycle after every read
+     - ``frames``
+   * - R5
+     - A 64-byte frame is followed by one whose second beat comes 20 cycles
+       late. With one enable for the rewriter the first frame takes about
+       31 cycles
+     - serious
+     - Separate head, later stages advance with valid bits and bubbles
+     - ``frames``
+   * - R6
+     - Both resets fall together, the reset divider stops ``clk_ctrl``, and
+       the control outputs keep old or unknown values
+     - serious
+     - Divider never reset, phase from ``ctrl_clk_sync``, control reset
+       stretched over four ``clk_ctrl`` edges
+     - ``resets``
+   * - R7
+     - Reset release in either of two adjacent cycles gives either
+       ``clk_ctrl`` phase, and a master on the other phase has no time left
+       at the boundary
+     - serious
+     - ``ctrl_clk_sync`` loads the divider
+     - ``phase``
+   * - R8
+     - Core reset after beat 5 of a 24-beat frame. Beats 6 to 23 leave as a
+       new frame with a good FCS
+     - serious
+     - First-beat mark in ``pkt_in_tuser[11]``, beats dropped and counted
+       until one comes, MAC receive side reset with ``rst_n``
+     - ``resets``
+   * - R9
+     - Four late descriptors in four core cycles raise a counter on
+       ``clk_ctrl`` by two
+     - serious
+     - Counters on ``clk`` beside their sources, read with a snapshot
+     - ``regs``
+   * - R10
+     - A commit to flow 300 waits 16 cycles, a control reset clears the
+       staging, and the write puts zeros into flow 0
+     - serious
+     - The core copies index and entry before the write response
+     - ``flowtable``
+   * - R11
+     - Width changed from 4 to 8 at ``now = 40,000`` with slots stored. Old
+       slots fall behind the drain pointer and a later descriptor leaves
+       first
+     - serious
+     - A width change waits for an empty scaler and calendar, with intake
+       held
+     - ``width``
+   * - R12
+     - ``fetch_ready`` low for 2,100 cycles leaves the drain 525 buckets
+       behind. A late descriptor placed at ``now`` overtakes earlier ones,
+       and a lag of 508 to 511 wraps the carry
+     - serious
+     - Absolute bucket numbers, redirect to the drain pointer, horizon
+       counted from it
+     - ``late``
+   * - R13
+     - The beat accepted just before a forced flow table write reads the
+       table in the write's cycle
+     - minor
+     - The context-read stage stalls through its own enable
+     - ``flowtable``
+   * - R14
+     - A timestamp of ``origin - 1`` taken as unsigned is 1.1e12 ns ahead
+       and holds intake for about 18 minutes
+     - minor
+     - Signed 41-bit difference, negative is late
+     - ``late``
+   * - R15
+     - The loop needs about 8,000 cells, the calendar 16,000 and the 888
+       SRAM inputs about 4,400 hold buffers, near 59,000 in all
+     - minor
+     - Budgets revised, window set from the first count, channels sized
+       for registers and hold buffers
+     - First synthesis and placement count
+   * - R16
+     - Two stacked 42 um flow table macros are 84 um tall and do not fit in
+       the upper half of the core
+     - minor
+     - The group spans y 40 to 126 um on the east edge
+     - First floorplan
+   * - R17
+     - The registered hold flag stops inserts only before the loop. The two
+       inserts past it still write to a buffer that holds two, and a
+       two-entry buffer overflows
+     - serious
+     - Four entries per buffer, with the hold at two
+     - ``buffers``
+   * - R18
+     - An FCS split over two beats (a 129-byte frame) is wrong when the
+       last beat arrives late, because the beat before it has already left
+     - serious
+     - A non-last beat leaves the head only with the next beat's ``tlast``
+       and ``tkeep``
+     - ``frames``
+   * - R19
+     - The current bucket is passed over, then claimed empty. Late
+       descriptors still treat it as full and stall intake until the drain
+       pointer moves on
+     - serious
+     - A second closed bit (``closed_behind``), which late inserts use
+     - ``late``
+   * - R20
+     - A commit in mid-traffic gives a descriptor the new origin with the
+       old base, and intake is held for about 1e9 ticks
+     - serious
+     - Origin, scale and base sampled together for each descriptor
+     - ``width``
+   * - R21
+     - The payload of a non-first IPv4 fragment is edited as if it were a
+       TCP header
+     - serious
+     - Fragments get only their addresses and IPv4 header checksum edited
+     - ``rewrite``
+   * - R22
+     - No mode times the scan capture cycle, so its hold is never checked
+     - minor
+     - The shift mode's constraints leave ``scan_en`` free
+     - Sign-off timing in shift mode

@@ -1,0 +1,528 @@
+========================
+Tahoua-RPE specification
+========================
+
+Tahoua-RPE is one of the four replay engines of the network test appliance.
+It serves four 100GbE ports and releases stored sessions in capture-timestamp
+order. For each stored packet the capture index reader sends a descriptor.
+The block turns its capture timestamp into a departure time, keeps the
+descriptor in a timing calendar until that time comes, and then asks the
+packet buffer for the packet. The packet comes back on a 512-bit stream. The
+block rewrites its IPv4 addresses and TCP sequence numbers from a per-flow
+table, updates both checksums, regenerates the FCS and sends the frame to the
+MAC cluster with its port in TDEST.
+
+The block is one flat level, ``tahoua_rpe``, in ASAP7. The core clock ``clk``
+runs at 800 MHz and the control clock ``clk_ctrl`` at 400 MHz, divided from
+it. Twelve fakeram_256x64 macros hold the calendar slots (eight) and the flow
+table (four). Ports, registers and the outcome of colliding requests are given in the Tahoua-RPE interface specification. This document
+explains how the design works and where its sizes come from.
+
+Data flow
+=========
+
+.. code-block:: text
+
+   desc_* (west) --> scaler --> calendar --> fetch_* (west)
+                                 8 SRAMs
+
+   pkt_in_* (north) --> head --> parse, edit --> checksums, FCS --> pkt_out_* (south)
+                        4 SRAMs
+
+   cfg_* (east) --> registers on clk_ctrl --> core copies on clk
+
+=====================  ============  ==============================================
+Unit                   Clock         Function
+=====================  ============  ==============================================
+``rpe_scaler``         ``clk``       Intake, departure time, bucket, late check, horizon hold
+``rpe_calendar``       ``clk``       Bucket counts, slot choice and carry, drain, slot SRAMs, fetch queue
+``rpe_rewriter``       ``clk``       Flow table, head, parse and edit, checksums, FCS
+``rpe_core_config``    ``clk``       Core copies of the configuration, commits, width change
+``rpe_regs``           ``clk_ctrl``  AXI4-Lite slave and staged configuration
+``rpe_clock_reset``    ``clk``       Divider, test clock mux, reset synchronizers
+=====================  ============  ==============================================
+
+Each interface registers its outputs and has a skid buffer on its inputs,
+so ``desc_ready``, ``fetch_valid``, ``pkt_in_tready`` and ``pkt_out_tvalid``
+come straight from flops. Event counters (late, stalled, unchanged, dropped)
+sit in the ``clk`` domain beside their sources.
+
+Time and internal formats
+=========================
+
+Time ``now`` is a 64-bit count of ``clk`` cycles (ticks) since the core reset
+ended, and it is 0 in the first cycle after the reset. A bucket spans
+``2**bucket_log2`` ticks with ``bucket_log2`` from 0 to 15, so from 1.25 ns to
+41 us. We keep bucket numbers absolute (departure shifted right by
+``bucket_log2``, 64 bits) and use only their low nine bits to index the ring
+of 512 buckets. At 800 MHz a 64-bit count wraps after about 730 years, so
+"behind" and "ahead" are plain comparisons that never depend on the wrap.
+
+The scale is unsigned Q4.20 in ticks per ns. Because one tick is 1.25 ns, a
+scale of 0.8 (``24'hCCCCD``) replays at capture speed and 0.4 replays twice as
+fast. A calendar slot is the low 56 bits of the descriptor with the late flag
+added above them. The capture timestamp is not stored because nothing after
+the scaler needs it.
+
+A flow table entry is 128 bits wide: new IPv4 source, new IPv4 destination,
+sequence offset and acknowledgment offset, from bit 0 up in 32-bit words.
+The port-level bit positions of all formats are given in the interface
+specification.
+
+Scaler
+======
+
+The scaler is a single lane that keeps arrival order. When a descriptor
+leaves the intake register, the origin, scale and base of its port are
+sampled together and travel with it, so a configuration commit in mid-traffic
+can never give one descriptor a mix of old and new settings (R20).
+
+==============  ==========================================================
+Stage           Work
+==============  ==========================================================
+intake          Intake register and skid buffer, ``desc_ready`` from a flop
+difference      Sample origin, scale and base, ``diff = timestamp - origin`` (signed, 41 bits)
+multiply 1, 2   ``diff x scale`` in a 41 x 24 multiplier over two stages
+departure       ``base + floor(diff x scale / 2**20)``, 64 bits, modulo 2**64
+bucket          ``departure >> bucket_log2`` and the late check
+horizon         Hold while the base bucket is too far ahead, then offer the insert
+==============  ==========================================================
+
+A negative difference marks the descriptor late and gives it bucket 0, which
+is always behind the drain pointer, so the calendar places it at the drain
+pointer. Otherwise the descriptor is late when its departure is earlier than
+``now`` at the bucket stage. For example a timestamp of ``origin - 1`` is
+simply late. Taken as unsigned it would have been about 1.1e12 ns ahead and
+would have held intake for minutes (R14).
+
+The horizon rule holds a descriptor before the calendar while its base
+bucket, ``max(bucket, drain)``, is 508 or more buckets ahead of the drain
+pointer. An insert can touch its base bucket and the next four, so the
+farthest bucket it can reach is ``drain + 511``. That is one short of
+wrapping onto the ring entry of the drain pointer's bucket.
+
+Calendar
+========
+
+Buckets and the drain pointer
+-----------------------------
+
+Each of the 512 buckets keeps a 3-bit count (0 to 4) and two closed bits,
+``closed`` and ``closed_behind``, in flops. The slots themselves live in the
+SRAMs. The drain pointer ``d`` is the oldest bucket that can still hold
+slots. Bucket ``d`` is due once ``now >= d << bucket_log2``. While it is due
+the loop claims it whenever it holds slots and the fetch queue has room. A
+claim reads all ``count`` slots and sets the count to zero. The pointer moves
+to ``d + 1`` only when ``now >= (d + 1) << bucket_log2`` and the last claim
+of ``d`` saw no insert into ``d``. So the pointer never passes ``now``, and
+the current bucket keeps being claimed while late descriptors arrive in it.
+Both closed bits of a bucket clear when the drain pointer leaves it.
+
+Note that a descriptor can be fetched up to ``2**bucket_log2 - 1`` ticks
+before its departure, because its whole bucket becomes due at the bucket's
+start.
+
+Inserts, carry and redirect
+---------------------------
+
+The stage before the loop registers one-hot selects for the insert's bucket
+``b``, for ``d`` and for ``d + 1``, and compares the absolute numbers, so the
+loop only has to pick among prepared selects. In one cycle the loop then:
+
+#. picks the base bucket, which is ``b``, or the drain pointer's bucket when
+   ``b`` is behind it (a redirect),
+#. reads the counts and closed bits of the base bucket and the next four
+   through an AND-OR tree,
+#. chooses the first of the five that is neither full nor closed and sends
+   its slot number (its count) to the SRAM stage,
+#. updates the count and the closed bits.
+
+A redirect covers late descriptors and inserts that the drain pointer
+overtook on their way in (R1). It targets the drain pointer and not the
+bucket of ``now``, because the pointer can lag far behind ``now`` under fetch
+backpressure (R12).
+
+Every bucket that an insert passes over is marked ``closed``. An insert that
+is not redirected treats ``closed`` as full, so a later descriptor with the
+same departure can never land ahead of one that was carried (R2).
+``closed_behind`` is set on a passed bucket only when the insert's own bucket
+is earlier than it, that is, on all passed buckets except a
+non-redirected insert's own bucket. A redirected insert treats only
+``closed_behind`` as full. Without it, late descriptors would take a current
+bucket that was passed over and then claimed empty as full. They would carry
+on into the following buckets, and intake would stall once those were full
+or closed, until the pointer moved on (R19).
+
+Take a width of 8 ticks, with bucket ``k`` full and A and B both departing at
+``8k + 5``, in that order. A carries to ``k + 1`` and closes ``k``.
+At ``now = 8k`` the claim empties ``k``, but B still treats ``k`` as full and
+follows A into ``k + 1``. A late descriptor L arriving now is redirected to
+``k``, finds ``closed_behind`` clear and goes into slot 0 of ``k``.
+
+If all five buckets are full or closed, the insert stays in the loop register,
+intake stalls and the stall counter counts the cycle. An insert into the
+bucket that is claimed in the same cycle sees a count of zero and takes slot
+0, so the claim and the insert never share a slot. The loop takes one insert
+and one claim a cycle, and two inserts into one bucket on consecutive
+cycles see each other.
+
+Slot SRAMs and write buffers
+----------------------------
+
+Slot ``s`` of bucket ``b`` is stored in SRAM row ``b[0]``, column
+``(s + b[2:1]) mod 4``, at address ``b[8:1]``. Row 0 holds the even buckets
+and row 1 the odd ones. The column offset makes consecutive buckets start on
+different SRAMs. For example slot 0 of buckets 4, 5, 6, 7 and 8 goes to
+columns 2, 2, 3, 3 and 0 of rows 0, 1, 0, 1 and 0, so sparse traffic with one
+descriptor a bucket spreads over all eight macros. A claim reads the occupied
+slots of one bucket from up to four SRAMs of one row in one cycle.
+
+A claim read has priority over an insert write, and the write waits in a
+four-entry buffer in front of its SRAM. Buffered writes go to the SRAM in
+order whenever its port is free. A claim read of an address held in the
+buffer is served from the buffer without an SRAM access, and the entry is
+dropped because its slot has just been claimed. A write that meets the read
+of the same address in the same cycle is the insert of the same-cycle claim
+case above. It does not match, and it enters the buffer behind the read.
+
+While any buffer holds two or more entries, a hold flag stops inserts
+before the loop. The flag is a register, so it first holds the loop's input
+in the cycle after a buffer reaches two entries. In that cycle two inserts
+are already past the hold point, one in the loop register and one in the
+SRAM stage. A buffer grows by at most one entry a cycle, so even if both go
+to the same SRAM while claims keep its port busy, that buffer reaches four
+entries and no more. With two-entry buffers those two writes were lost
+(R17). No write is ever dropped, and the RTL asserts that no buffer
+overflows.
+
+Claims and the fetch queue
+--------------------------
+
+A claim is issued only when the eight-entry fetch queue has room for its
+slots, counting the slots still on their way from the SRAMs. Slots leave the
+queue one a cycle in slot order, which is insert order within a bucket.
+From a bucket becoming due to its first fetch request takes five cycles:
+claim, SRAM read, read data register, queue and output register. The bound
+is six.
+
+Width change
+------------
+
+A new ``bucket_log2`` is applied only when the scaler is empty and every
+count is zero (R11). Intake is held from the commit until then. In the cycle
+it is applied the drain pointer becomes ``now >> bucket_log2`` with the new
+width, and the hold drops. A commit that leaves the width as it is holds
+nothing, so a change of a base or a scale never stops intake.
+
+Rewriter
+========
+
+Head
+----
+
+The head is the input register, the flow table read and the window hold. It
+has its own enable, separate from the later stages. On the first beat of a
+frame (``pkt_in_tuser[11]`` high) it reads the 128-bit entry of the beat's
+flow from SRAM pair ``flow[8]`` at address ``flow[7:0]``, with both 64-bit
+halves read in the same cycle. The read data is captured in the cycle after
+the read by an ungated register, because the macro's output is valid for
+that one cycle only (R4).
+
+The head holds the first ``REWRITE_BYTES / 64`` beats of a frame, the rewrite
+window (two beats at the planned 128 bytes). A beat that is not the last of
+its frame leaves the head only once the next beat has arrived, and that
+beat's ``tlast`` and ``tkeep`` travel with it. The FCS and the length checks
+below then do not depend on a beat that has not arrived yet, however late it
+comes (R18).
+
+The later stages carry valid bits and advance, with bubbles, whenever the
+output can take a beat. A frame that waits for its next beat therefore does
+not hold up the frame ahead of it (R5). Stage registers load through clock gates
+whose enables come from registered valid bits and a registered output ready.
+The output register has a one-beat skid for the cycle in which the
+registered ready lags.
+
+=====  ===============  ==================================================
+Cycle  Stage            Work
+=====  ===============  ==================================================
+1      input register   Beat and ``tuser`` registered, skid buffer
+2      context read     Flow table SRAM pair read on a first beat
+3      window hold      Read data captured, window beats held, one-beat lookahead
+4      parse            Header offsets and the edit decision
+5      edit             Addresses, sequence and acknowledgment numbers replaced
+6      checksum fold    Incremental IPv4 and TCP checksums
+7, 8   CRC 1, CRC 2     CRC-32 over 512 bits with the byte mask of a partial beat
+9      CRC finish       Combine with the running value, final complement
+10     FCS insert       FCS written over the last four bytes
+11     output register  ``pkt_out_*`` from flops, one-beat skid
+=====  ===============  ==================================================
+
+Beat in to beat out thus takes 11 cycles without contention, against a bound
+of 12. The pipeline takes one beat a cycle.
+
+Parse and edit
+--------------
+
+The parser accepts zero to two VLAN tags (TPID 0x8100 or 0x88A8), then
+EtherType 0x0800, IPv4 version 4 with IHL of 5 or more, and finds the TCP
+header at ``4 x IHL`` bytes after the start of the IPv4 header. A field
+counts as reachable when it lies inside the first ``REWRITE_BYTES`` bytes and
+inside the first ``L - 4`` bytes of a frame of ``L`` bytes.
+
+.. list-table:: Edit decision
+   :header-rows: 1
+   :widths: 45 40 15
+
+   * - Frame
+     - Edit
+     - Counted unchanged
+   * - IPv4, protocol 6, fragment offset 0, all edited fields and both
+       checksums reachable
+     - IPv4 source and destination from the entry, sequence and
+       acknowledgment numbers plus their offsets (modulo 2**32, whatever the
+       flags), both checksums
+     - no
+   * - IPv4, fragment offset not 0 (any protocol), addresses and header
+       checksum reachable
+     - IPv4 source, destination and header checksum only
+     - no
+   * - IPv4, protocol not 6, fragment offset 0
+     - none
+     - yes
+   * - Not IPv4 (EtherType, version or IHL), or an edited field not
+       reachable
+     - none
+     - yes
+
+A non-first fragment carries payload where the TCP header would be, so
+only its IPv4 header is touched (R21). A non-TCP fragment is treated like any
+other fragment, because its addresses belong to the flow all the same.
+
+As an example, a frame with two VLAN tags and IHL 15 has its TCP header at
+byte 82 and the TCP checksum at bytes 98 and 99. With a 128-byte window it is
+edited in full. With a 64-byte window it passes unchanged and is counted.
+
+Checksums and FCS
+-----------------
+
+Both checksums are updated incrementally as in RFC 1624, section 3
+(equation 3), over each 16-bit word that changed. For the IPv4 header
+checksum these are the two addresses. For the TCP checksum they are the
+addresses, through the pseudo-header, and the sequence and acknowledgment
+numbers.
+
+The FCS is CRC-32 as in IEEE 802.3 over bytes 0 to ``L - 5`` of the edited
+frame, written over bytes ``L - 4`` to ``L - 1`` with the low byte first.
+Note that the FCS is always regenerated, so a frame that arrives with a bad
+FCS leaves with a good one. The last four bytes can span the last two beats.
+A 129-byte frame, for example, has three FCS bytes at the end of beat 1 and
+one in beat 2, and its CRC ends inside beat 1. This is the case that needs
+the lookahead in the head.
+
+Flow table writes
+-----------------
+
+A flow table commit gives the core a 9-bit index and a 128-bit entry. The
+core writes both SRAMs of the pair in a cycle in which the head does not
+read that pair. After 16 cycles of waiting the write takes the next cycle,
+and the context-read stage is stalled for that cycle through its own enable.
+Stalling by ``pkt_in_tready`` alone would act a cycle late and let an
+accepted beat read in the write's cycle (R13). A frame whose context read
+comes before the write sees the old entry, and one after it sees the new one.
+
+Configuration
+=============
+
+Scales, bases, origins, the bucket width and flow table writes are staged in
+``rpe_regs`` and copied into the core by a commit. The commit is a four-phase
+handshake. The request rises on the commit write and holds the staged values
+stable. The core copies them when it is free and acknowledges, and only then
+is the write response sent. A later control reset therefore cannot change a
+commit that has been answered (R10). While the core is in reset the
+acknowledgment stays low and the commit waits.
+
+Origins, scales and bases take effect at once, because the scaler samples
+them for each descriptor. Every commit also carries a bucket width, and even
+an unchanged one is applied by the width change rule above, so a commit
+holds intake until the calendar is empty.
+
+Clocks and resets
+=================
+
+The divider flop has no reset and toggles on every ``clk`` edge. The clock
+unit drives ``ctrl_clk_sync``, which is synchronous to ``clk``. A high sample
+of it, through one flop, loads the divider so that ``clk_ctrl`` rises on the
+next ``clk`` edge. The block's 400 MHz clock then keeps the phase of the
+chip's 400 MHz clock that runs the AXI4-Lite master, from any start state,
+four-state simulation included (R7). ``clk_ctrl`` is the output of the clock
+mux, which selects ``clk`` when ``test_mode`` is high and the divider
+otherwise, and the constraints create it there. Paths between ``clk`` and
+``clk_ctrl`` are synchronous and timed in one core cycle, with no exception.
+
+Both reset inputs are asynchronous, active low and sampled by two-flop
+synchronizers on ``clk``. All resets inside are synchronous because the
+ASAP7 scan flops have no asynchronous reset. The synchronized ``rst_n``
+resets the core. The synchronized ``ctrl_rst_n`` is stretched by eight
+``clk`` cycles, so that it covers at least four ``clk_ctrl`` edges, and
+resets the control domain. No reset stops or shifts the control clock (R6).
+
+Each reset must be low for at least four ``clk`` cycles, and ``ctrl_clk_sync``
+must have been seen high once before either reset ends. Four cycles give the
+synchronizer at least two clean samples of a pulse that starts and ends at any
+time, and the clock unit pulses ``ctrl_clk_sync`` every other cycle, so the
+divider phase is set before the control domain leaves reset.
+
+A core reset alone drops the frames in flight, empties the scaler and the
+calendar, clears the counters and the core copies of the configuration, and
+restarts ``now``. After it the rewriter drops and counts ``pkt_in`` beats
+until one with ``pkt_in_tuser[11]`` high, so the tail of a cut frame cannot
+leave as a separate frame (R8). The control domain keeps answering.
+
+A control reset alone clears the staged registers and the AXI4-Lite state.
+The core keeps running on its copies of the configuration and keeps its
+counters.
+
+Test
+====
+
+The block has full scan. All flops become SDFH cells, which have only a QN
+output, so the chains invert. Sixteen chains of at most 1,500 flops are
+stitched by location after global placement. The clock gates are
+``rpe_clock_gate`` instances with SE on ``scan_en``, so the gates are open
+while shifting.
+
+Shift mode runs ``clk`` at 100 MHz with ``test_mode`` at 1, so the clock mux
+passes ``clk`` and all flops shift on one clock without a lockup latch. The
+shift mode's constraints set ``test_mode`` and leave ``scan_en`` free. Both
+the shift paths and the capture paths are then timed at 10 ns. Hold in the
+capture cycle, which no functional check covers with ``test_mode`` high, is
+checked there (R22).
+
+Memories
+========
+
+The design was planned with six 256x128 macros, four for the calendar and
+two for the flow table. The memory release withdrew that shape, so the
+calendar now takes eight fakeram_256x64 (2,048 slots, one slot a word) and
+the flow table four (512 entries as two 64-bit halves). Because one slot is
+one word, an insert is a plain write. A two-slot word would have needed a
+read-modify-write, since the macro has no write mask. No access
+gains a cycle. The Tahoua-RPE rebank note gives the details.
+
+The macro reads X when ``ce_in`` is low, and its output is valid only in the
+cycle after the access, so read data is always captured then by an ungated
+register. Each macro input asks 50 ps of setup and 50 ps of hold. The
+macro's Liberty view is typical only and is derated by 10% at sign-off, so slack on SRAM paths is an estimate.
+
+Floorplan
+=========
+
+We expect about 10,000 um2 of standard cells with scan and hold buffers. The
+twelve macros are 16.72 x 42 um each, 8,426 um2 in all. At the starting
+utilization of 53% the core needs ``(10,000 + 8,426) / 0.53``, about
+34,800 um2, which at 1.25:1 is close to 209 x 167 um. The exact outline comes
+from the first synthesis and is fixed at RTL freeze.
+
+=========================  ==================================================
+Region                     Contents
+=========================  ==================================================
+west, x 0 to 92 um         Scheduler, with the scaler near the west pins and the bucket array and slot logic in the middle band (y 42 to 125 um)
+calendar SRAMs             South row (even buckets) and north row (odd buckets) of four, flush with the core edges, as two mirrored pairs per row
+east, x 92 um to the edge  Rewriter, with its datapath running north to south
+flow table SRAMs           A 2 x 2 group on the east edge, about 42 x 86 um, from y 40 to 126 um, its two columns mirrored about a shared channel
+registers                  East edge, below the flow table group, next to the ``cfg`` pins
+clock and resets           Divider, clock mux and synchronizers at the clock root near the southwest corner
+=========================  ==================================================
+
+A mirrored pair of calendar macros with its 8 um channel is
+``2 x 16.72 + 8``, about 41.4 um wide, so a row of two pairs takes 83 of the
+92 um. The rows are 42 um tall, which leaves the 83 um middle band between
+them for the bucket array. That array sits close to the clock root, which
+keeps its tree short and its skew low. The flow table group is
+``2 x 42 = 84`` um tall, more than half the core height, so we let it
+straddle the middle (R16). Above it the north pin band and its input
+registers keep the full 117 um width of the rewriter.
+
+The macro pins are all on the left edge on M4, so each macro is oriented to
+face its channel. A channel holds its two macros' address, data and read
+registers (276 flops, about 100 um2) and their hold buffers (about 740,
+about 45 um2) in its 336 um2, and soft placement blockages keep other logic
+out of it.
+
+=====  =====  ==========================================================
+Edge   Pins   Ports
+=====  =====  ==========================================================
+west   170    ``clk`` and ``ctrl_clk_sync`` at the southwest end, ``rst_n``, ``ctrl_rst_n``, ``test_mode``, ``scan_en``, ``desc_*``, ``fetch_*``
+north  591    ``pkt_in_*`` on M5 and M7, above the rewriter
+south  613    ``pkt_out_*`` below the rewriter, ``scan_in`` and ``scan_out`` west of them
+east   106    ``cfg_*``
+=====  =====  ==========================================================
+
+Power and layers
+================
+
+Signals use M1 to M7 and power uses M8 and M9, joined to the M1 and M2 rails
+through straps on M5 and M6 and via stacks. M5 straps cross each SRAM to
+join its M4 supply stripes. Static IR drop must stay within 2% on each rail
+at the power of the testbench's workload run, with each SRAM taken as 2 mW
+(24 mW for the twelve).
+
+Budgets
+=======
+
+The core period is 1,250 ps and the setup uncertainty 40 ps, which leaves
+1,210 ps for a ``clk`` path. Figures marked as estimates rest on the
+typical-only SRAM model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Budget
+     - Derivation
+   * - occupancy loop
+     - Register, base-bucket select (2 levels), 512-way AND-OR (about 7),
+       choice (4), broadcast (3) and count update (4) come to 700 to 950 ps
+       at the slow corner. That leaves 260 to 510 ps of the 1,210 ps for
+       wire and skew.
+   * - SRAM read
+     - 218 ps clock to data, 240 ps with the 10% derate, into a register in
+       the channel. About 970 ps remain for a few microns of wire and the
+       setup (estimate).
+   * - SRAM inputs
+     - 50 ps setup and 50 ps hold on each of 12 x 74 = 888 inputs. About five
+       hold buffers each give about 4,400 buffers (estimate).
+   * - port paths
+     - Inside share after the outside budget and uncertainty: 710 ps
+       (``desc``), 650 ps (``fetch``), 585 ps (``pkt_in``), 530 ps
+       (``pkt_out``), 1,210 ps of 2,500 (``cfg``). Each port register sits
+       within 15 um of its pin. The 591 north registers take about 215 um2
+       (SDFH, 0.36 um2 each), 12% of a 117 x 15 um band.
+   * - latencies
+     - Due to first fetch request 5 cycles against 6. Beat in to beat out 11
+       against 12.
+   * - rate
+     - Four descriptors in and four out every five cycles is 640 M/s, above
+       the 595 Mpps of four ports of 64-byte frames (148.8 Mpps each). The
+       loop takes one insert and one claim a cycle (800 M/s) and the fetch
+       queue issues one request a cycle.
+   * - beats
+     - One 512-bit beat a cycle is 409.6 Gb/s against 400 Gb/s of ports,
+       and 800 M beats/s against 595 M for 64-byte frames. Frames of 65 to
+       104 bytes at full line rate on all four ports need more than one beat
+       a cycle (a 65-byte frame takes two beats, 1,176 M beats/s in all), so
+       such traffic backs up into the packet buffer.
+   * - flops
+     - About 14,000 in 16 chains of about 900. The chain limit holds up to
+       24,000 flops.
+   * - size
+     - Scaler 3,500, calendar 16,000, rewriter 32,000 at a 128-byte window,
+       registers 3,000 and hold buffers 4,400 give about 59,000 placed
+       instances. The window (64, 128 or 192 bytes) is set from the first
+       synthesis count to come nearest 50,000.
+   * - clock tree
+     - Insertion delay 350 ps on ``clk`` and 420 ps on ``clk_ctrl``, skew
+       80 ps.
+
+The block is flat, so sign-off timing sees every path and there is no flat
+timing across a hierarchy to check.
