@@ -8,7 +8,19 @@
     "rtl/rpe_sram_256x64.sv",
     "rtl/rpe_clock_reset.sv",
     "rtl/rpe_scaler.sv",
+    "rtl/rpe_calendar_intake.sv",
+    "rtl/rpe_calendar_loop.sv",
+    "rtl/rpe_calendar_bank.sv",
+    "rtl/rpe_calendar_fetch.sv",
     "rtl/rpe_calendar.sv",
+    "rtl/rpe_crc32_undo.sv",
+    "rtl/rpe_rewriter_head.sv",
+    "rtl/rpe_rewriter_parse.sv",
+    "rtl/rpe_rewriter_edit.sv",
+    "rtl/rpe_rewriter_checksum.sv",
+    "rtl/rpe_rewriter_crc.sv",
+    "rtl/rpe_rewriter_fcs.sv",
+    "rtl/rpe_rewriter_output.sv",
     "rtl/rpe_rewriter.sv",
     "rtl/rpe_core_config.sv",
     "rtl/rpe_regs.sv",
@@ -16,13 +28,30 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ctrl_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctrl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tahoua_rpe_tb",
-    "files": ["model/rpe_model_pkg.sv", "tb/tahoua_rpe_tb.sv"],
+    "files": [
+      "model/rpe_model_pkg.sv",
+      "tb/tahoua_rpe_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -44,9 +73,22 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/rpe_model_pkg.sv",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
