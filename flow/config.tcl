@@ -1,0 +1,120 @@
+# Tahoua-RPE layout settings, by stage
+
+set flow_dir [file normalize [file dirname [info script]]]
+set project_dir [file dirname $flow_dir]
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# design and inputs
+set design_top tahoua_rpe
+set build_dir [setting_from_env BUILD_DIR $project_dir/build]
+set netlist_file [setting_from_env NETLIST $build_dir/synth/tahoua_rpe.v]
+set sdc_file [setting_from_env SDC_FILE $project_dir/constraints/func.sdc]
+set thread_count [setting_from_env THREADS 8]
+
+# kit
+set flow_home [setting_from_env FLOW_HOME /opt/orfs/flow]
+set platform_dir $flow_home/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_master fakeram_256x64
+set macro_lef $platform_dir/lef/$macro_master.lef
+set macro_lib $lib_dir/$macro_master.lib
+set rc_script $platform_dir/setRC.tcl
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+
+set slow_libs {}
+foreach vt {L R SL} {
+  set tag [expr {$vt eq "SL" ? "SLVT" : "${vt}VT"}]
+  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                 SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+    lappend slow_libs $lib_dir/asap7sc7p5t_[format $group $tag]
+  }
+}
+lappend slow_libs $macro_lib
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+
+# floorplan
+set site_name asap7sc7p5t
+set target_utilization 0.53
+set aspect_ratio 1.25
+set core_margin 2.16
+set hold_buffer_count 4400
+set hold_buffer_cell BUFx2_ASAP7_75t_R
+# Fixed from the first synthesis with scan twins; empty values take the derived outline.
+set core_width 221.832
+set core_height 177.66
+
+# macros
+set macro_halo 0.5
+set channel_width 8.0
+set calendar_hierarchy u_calendar
+set context_hierarchy u_rewriter
+set context_group_bottom 40.0
+set channel_net_limit 6
+
+# pins
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5 M7}
+set pin_length 0.2
+set port_band_depth 6.0
+set port_slot_pins 18
+set port_slot_margin 1.0
+set pin_order_file $build_dir/floorplan/tahoua_rpe.pins.tcl
+
+# power grid
+set rail_width 0.018
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set mesh_m8 {-width 1.6 -spacing 1.0 -pitch 16.2 -offset 4.0}
+set mesh_m9 {-width 1.6 -spacing 1.0 -pitch 16.2 -offset 4.0}
+set cut_pitch_upper 0.114
+set power_layers {M8 M9}
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+# Channel rows are about 7 um long; a shorter limit keeps them and their end caps.
+set row_min_width 2.0
+
+# routing
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# placement
+set place_density 0.62
+set setup_margin 0.0
+set occupancy_loop_hierarchy u_calendar.u_loop
+# DFFHQx4 has no scan twin, so repair must not bring it back.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*DC*}
+
+# clock tree
+# The platform prices clock wires at 51 ohm/um; the trunks will run on M5 (19 ohm/um).
+set clock_wire_layer M5
+set cts_root_buffer BUFx12f_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set hold_margin 0.0
+
+# scan
+set scan_chain_count 16
+set scan_chain_limit 1500
+set scan_flop_twins {}
+foreach vt {L R SL} {
+  foreach drive {1 2 3} {
+    lappend scan_flop_twins DFFHQNx${drive}_ASAP7_75t_$vt SDFHx${drive}_ASAP7_75t_$vt
+  }
+}
+set asynchronous_inputs {rst_n ctrl_rst_n}
+set scan_enable_port scan_en
+set scan_enable_leaf_cell BUFx4_ASAP7_75t_R
+set scan_enable_trunk_cell BUFx12f_ASAP7_75t_R
+set scan_enable_leaf_fanout 32

@@ -1,0 +1,13 @@
+// Our own model of the library AND-OR cell, written from its Liberty function, for the four-state reset check only
+
+module AO22x2_ASAP7_75t_L (
+  output logic Y,
+  input  logic A1,
+  input  logic A2,
+  input  logic B1,
+  input  logic B2
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
