@@ -1,0 +1,73 @@
+# Command lines of synthesis, layout, simulation and equivalence checking
+# Included by the top Makefile, which gives BUILD, TOP, RTL_FILES and REWRITE_BYTES.
+
+SYNTH_THREADS ?= 4
+LAYOUT_THREADS ?= 8
+CHECK_THREADS ?= 4
+PROOF_THREADS ?= 4
+PROOF_WALL_S ?= 900
+
+# synthesis
+# The run writes into run/, and its results are copied up only where they changed,
+# so that a run with the same outcome leaves the later stages alone.
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_RUN := $(SYNTH_DIR)/run
+SYNTH_VERSION := $(shell gatesyn --version 2>&1 | head -n 1)
+
+define run_synthesis
+	rm -rf $(SYNTH_RUN)
+	mkdir -p $(SYNTH_RUN)
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_RUN)/sources.txt
+	SYNTH_OUT=$(SYNTH_RUN) SYNTH_TOP=$(TOP) SYNTH_SOURCES=$(SYNTH_RUN)/sources.txt \
+	SYNTH_SDC=constraints/func.sdc MEMORY_LIST=$(BUILD)/setup/memories.tcl \
+	REWRITE_BYTES=$(REWRITE_BYTES) SYNTH_THREADS=$(SYNTH_THREADS) \
+	  gatesyn tools/synth.tcl > $(SYNTH_RUN)/synth.log 2>&1 \
+	  || { tail -n 40 $(SYNTH_RUN)/synth.log; exit 1; }
+	grep -E '^Note: \[(FLOW-040|FLOW-042|PROOF-001)\]' $(SYNTH_RUN)/synth.log || true
+endef
+
+# layout: $(call layout,SCRIPT,LOG) runs one stage script
+layout = laypnr -no_init -no_splash -exit -threads $(LAYOUT_THREADS) -log $(2) $(1)
+LAYOUT_VERSION := $(shell laypnr --version 2>&1 | head -n 1)
+
+# Each stage runs flow/STAGE.tcl into build/STAGE/, and flow/stages.mk lists its inputs.
+$(BUILD)/%/$(TOP).odb:
+	mkdir -p $(@D)
+	$(call layout,flow/$*.tcl,$(@D)/$*.log) > /dev/null \
+	  || { tail -n 40 $(@D)/$*.log; exit 1; }
+
+# The last stage's script is flow/finish.tcl.
+# ECO_SPEF_DIR may name the parasitics of a sign-off run.
+$(eco_db):
+	mkdir -p $(@D)
+	$(call layout,flow/eco.tcl,$(@D)/eco.log) > /dev/null \
+	  || { tail -n 40 $(@D)/eco.log; exit 1; }
+
+$(final_db):
+	mkdir -p $(@D)
+	FINAL_FROM=$(FINAL_FROM) $(call layout,flow/finish.tcl,$(@D)/finish.log) > /dev/null \
+	  || { tail -n 40 $(@D)/finish.log; exit 1; }
+
+# layout checks: a name in the SDC that matches nothing stops the run
+layout_check = laypnr -no_init -no_splash -exit -threads $(CHECK_THREADS) --no-guess -log $(2) $(1)
+
+# equivalence of the placed netlist with the RTL
+# The checker refuses paths through a link and inputs in its working folder, so it
+# runs in the real build folder with its inputs in inputs/ below it.
+PROOF_DIR = $(realpath $(BUILD))/equivalence
+
+define run_reference
+	mkdir -p $(PROOF_DIR)/inputs
+	gatesyn ref --top $(TOP) $(if $(REWRITE_BYTES),-G REWRITE_BYTES=$(REWRITE_BYTES)) $(foreach lib,$(PROOF_LIBS),--lib $(lib)) \
+	  --remove-port scan_out --findings $(PROOF_DIR)/inputs/reference.findings \
+	  -o $(PROOF_DIR)/inputs/reference.v $(RTL_FILES) > $(PROOF_DIR)/reference.log 2>&1 \
+	  || { tail -n 40 $(PROOF_DIR)/reference.log; exit 1; }
+endef
+
+define run_equivalence
+	sed -e 's|@LIBS@|$(foreach lib,$(PROOF_LIBS),"$(lib)",)|' -e 's|,]|]|' \
+	  -e 's|@TOP@|$(TOP)|g' -e 's|@WALL@|$(PROOF_WALL_S)|' -e 's|@THREADS@|$(PROOF_THREADS)|' \
+	  tools/equivalence.yaml > $(PROOF_DIR)/job.yaml
+	cd $(PROOF_DIR) && { eqcheck --config job.yaml > check.log 2>&1 && status=0 || status=$$?; \
+	  tail -n 20 check.log; echo "equivalence exit $$status"; test $$status -eq 0; }
+endef
