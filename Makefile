@@ -1,0 +1,200 @@
+# Tahoua-RPE build: memory release, synthesis, layout, checks and sign-off
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+TOP := tahoua_rpe
+BUILD := build
+REWRITE_BYTES ?= 64
+export FLOW_HOME ?= /opt/orfs/flow
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS := $(foreach vt,LVT RVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+
+RTL_FILES := $(shell jq -r '.files[]' design.json)
+BENCH_TOP := $(shell jq -r '.bench.top' design.json)
+BENCH_FILES := $(shell jq -r '.bench.files[]' design.json)
+BENCH_TIMESCALE := $(shell jq -r '.bench.timescale' design.json)
+BENCH_PERIOD := $(shell jq -r '.clocks[0].period_ns' design.json)
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+.PHONY: all setup synth sim ci signoff clean FORCE
+all: synth final
+
+include flow/stages.mk
+include tools/tools.mk
+include tools/checks.mk
+
+# A stage runs again only when the content of its inputs changes. Its stamp holds
+# a hash of them and is rewritten only when that hash differs, so make sees an
+# unchanged stamp as old.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; sha256sum $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# memory release
+SETUP_INPUTS := design.json flow/setup.tcl $(RTL_FILES) \
+  $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef $(LIB_DIR)/fakeram*.lib $(PLATFORM_DIR)/verilog/fakeram*)
+
+$(BUILD)/setup/inputs.sha: $(SETUP_INPUTS) FORCE
+	$(call stamp,setup,$(SETUP_INPUTS))
+
+$(BUILD)/setup/memories.tcl: $(BUILD)/setup/inputs.sha
+	tclsh flow/setup.tcl design.json $(BUILD)/setup
+
+setup: $(BUILD)/setup/memories.tcl
+
+# synthesis
+SYNTH_INPUTS := design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk \
+  $(BUILD)/setup/memories.tcl
+
+$(BUILD)/synth/inputs.sha: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(SYNTH_VERSION) REWRITE_BYTES=$(REWRITE_BYTES),$(SYNTH_INPUTS))
+
+$(BUILD)/synth/done: $(BUILD)/synth/inputs.sha
+	$(run_synthesis)
+	for file in $(TOP).v results.rpt timing.rpt cells.rpt; do \
+	  cmp -s $(SYNTH_RUN)/$$file $(SYNTH_DIR)/$$file || cp $(SYNTH_RUN)/$$file $(SYNTH_DIR)/$$file; \
+	done
+	rm -rf $(SYNTH_DIR)/stages
+	mv $(SYNTH_RUN)/stages $(SYNTH_DIR)/stages
+	touch $@
+
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/done
+	test -f $@
+
+$(BUILD)/synth/cell_report.txt: $(BUILD)/synth/$(TOP).v scripts/cell_report.tcl
+	tclsh scripts/cell_report.tcl $< > $@
+
+synth: $(BUILD)/synth/cell_report.txt
+	grep -E '^(instances|logic cells|flops|macros|LVT|RVT|SLVT)' $<
+	grep -E '^(worst slack|total negative slack)' $(SYNTH_DIR)/results.rpt
+
+# simulation of the bench on the RTL
+SIM_DIR := $(BUILD)/sim
+SIM_THREADS ?= 4
+SIM_INPUTS := design.json $(RTL_FILES) $(BENCH_FILES) scripts/sim_models.tcl
+
+$(SIM_DIR)/inputs.sha: $(SIM_INPUTS) FORCE
+	$(call stamp,sim,$(SIM_INPUTS))
+
+$(SIM_DIR)/bench: $(SIM_DIR)/inputs.sha
+	rm -rf $(SIM_DIR)/obj $(SIM_DIR)/models
+	tclsh scripts/sim_models.tcl $(PLATFORM_DIR) $(SIM_DIR)/models $(RTL_FILES)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) --timescale $(BENCH_TIMESCALE) \
+	  --x-initial unique --x-assign unique --output-split-cfuncs 1000 -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
+	  --top-module $(BENCH_TOP) -Mdir $(SIM_DIR)/obj -o bench \
+	  $(SIM_DIR)/models/*.v $(RTL_FILES) $(BENCH_FILES) > $(SIM_DIR)/build.log 2>&1 \
+	  || { tail -n 40 $(SIM_DIR)/build.log; exit 1; }
+	cp $(SIM_DIR)/obj/bench $@
+
+sim: $(SIM_DIR)/bench
+	passed=0; failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  if $(SIM_DIR)/bench +verilator+seed+1 $$args +period_ns=$(BENCH_PERIOD) > $(SIM_DIR)/$$name.log 2>&1 \
+	     && [ "$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/$$name.log | tail -n 1)" = "BENCH PASS" ] \
+	     && ! grep -qE 'BENCH FAIL|%Error' $(SIM_DIR)/$$name.log; then \
+	    passed=$$((passed + 1)); echo "pass $$name"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$name (see $(SIM_DIR)/$$name.log)"; \
+	  fi; \
+	done < <(jq -r '.bench.plusargs[]' design.json); \
+	echo "bench: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# equivalence of the placed netlist with the RTL
+PLACED_NETLIST := $(BUILD)/place/$(TOP).v
+PLACED_DEF := $(BUILD)/place/$(TOP).def
+
+$(PLACED_NETLIST) $(PLACED_DEF): $(place_db)
+	test -f $@
+
+PROOF_LIBS := $(SLOW_LIBS) $(LIB_DIR)/fakeram_256x64.lib
+
+.PHONY: equivalence
+equivalence: $(PLACED_NETLIST) $(BUILD)/synth/$(TOP).v
+	rm -rf $(PROOF_DIR)
+	$(run_reference)
+	tclsh tools/drop_port.tcl scan_out $(PLACED_NETLIST) $(PROOF_DIR)/inputs/netlist.v
+	cp -r $(BUILD)/synth/stages $(PROOF_DIR)/inputs/stages
+	$(run_equivalence)
+
+# own checks
+.PHONY: check-memories check-cells check-placed
+check-memories:
+	tclsh scripts/check_memories.tcl $(BUILD)
+
+check-cells: $(PLACED_NETLIST)
+	tclsh scripts/cell_report.tcl --max-slvt-percent 32 $(PLACED_NETLIST)
+
+check-placed: $(place_db)
+	for mode in func shift; do \
+	  CHECK_MODE=$$mode CHECK_DB=$(place_db) \
+	    $(call layout_check,scripts/check_placed.tcl,$(BUILD)/place/check_$$mode.log) > /dev/null \
+	    || { tail -n 20 $(BUILD)/place/check_$$mode.log; exit 1; }; \
+	  grep -E '^(pass|FAIL|note)' $(BUILD)/place/check_$$mode.log; \
+	done
+
+# continuous integration
+# The function checks run beside the flow to placement. Once placement fails, the
+# steps that read it are counted as failed without running.
+CI_DIR := $(BUILD)/ci
+CI_STEPS := place check-placed equivalence early check-floorplan check-cells
+CI_ALONE := check-memories
+
+.PHONY: function early
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff-function
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/signoff-early
+
+ci:
+	mkdir -p $(CI_DIR)
+	passed=0; failed=0; \
+	report() { \
+	  if [ "$$2" = 0 ]; then passed=$$((passed + 1)); echo "pass $$1"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$1"; tail -n 30 $(CI_DIR)/$$1.log; fi; \
+	}; \
+	( $(MAKE) --no-print-directory function > $(CI_DIR)/function.log 2>&1 ) & function_job=$$!; \
+	placed=1; \
+	for step in $(CI_STEPS); do \
+	  if [ $$placed = 0 ]; then echo "not run, placement failed" > $(CI_DIR)/$$step.log; report $$step 1; continue; fi; \
+	  status=0; $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1 || status=$$?; \
+	  if [ $$step = place ] && [ $$status != 0 ]; then placed=0; fi; \
+	  report $$step $$status; \
+	done; \
+	for step in $(CI_ALONE); do \
+	  status=0; $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1 || status=$$?; \
+	  report $$step $$status; \
+	done; \
+	status=0; wait $$function_job || status=$$?; \
+	report function $$status; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
+
+# sign-off: every level from a clean checkout to GDS, then the command and our own checks
+# Every check runs even after one fails, and the target fails at the end.
+signoff: all
+	failed=0; \
+	signoff run $(SIGNOFF_CONFIG) || failed=1; \
+	for check in check-memories check-xprop check-scan check-clock-tree; do \
+	  $(MAKE) --no-print-directory $$check || failed=1; \
+	done; \
+	tclsh scripts/cell_report.tcl --max-slvt-percent 32 $(BUILD)/final/$(TOP).v | grep -E 'SLVT' || failed=1; \
+	[ $$failed = 0 ]
+
+clean:
+	rm -rf $(BUILD)/*

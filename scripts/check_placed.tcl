@@ -1,0 +1,145 @@
+# Placed design against its constraints, placement rules and supplies, in one mode
+# (CHECK_MODE func or shift, CHECK_DB the placed database, CHECK_SDC to try another SDC)
+
+source [file join [file dirname [info script]] .. flow config.tcl]
+set mode [setting_from_env CHECK_MODE func]
+set db_file [setting_from_env CHECK_DB $build_dir/place/$design_top.odb]
+
+set passed 0
+set failed 0
+proc verdict {name ok {detail ""}} {
+  if {$ok} {
+    puts "pass $name"
+    incr ::passed
+  } else {
+    puts "FAIL $name: $detail"
+    incr ::failed
+  }
+}
+
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $db_file
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# A name in the SDC that matches nothing stops the run here.
+read_sdc [setting_from_env CHECK_SDC $project_dir/constraints/$mode.sdc]
+source $rc_script
+estimate_parasitics -placement
+
+# Every endpoint and every port that carries data must have a required time. An
+# endpoint under a maximum delay alone, such as a reset synchronizer input, counts.
+proc unbounded {pin} {
+  set slack [get_property $pin slack_max]
+  return [expr {$slack eq "INF" || $slack > 1e20}]
+}
+
+set problems {}
+set unloaded {}
+set endpoint_count 0
+foreach vertex [sta::endpoints] {
+  set pin [$vertex pin]
+  incr endpoint_count
+  if {![unbounded $pin]} {
+    continue
+  }
+  set name [get_full_name $pin]
+  # A cell output that drives nothing is an endpoint to the timer but no check.
+  if {[get_property $pin direction] eq "output" && [string first / $name] >= 0} {
+    lappend unloaded $name
+    continue
+  }
+  # The clock mux selects between the divider and clk by a static test_mode,
+  # so its inputs need no gating check.
+  if {[string match *u_clock_mux*u_mux/* $name]} {
+    continue
+  }
+  lappend problems "endpoint $name"
+}
+
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+set port_count 0
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {$name in $clock_sources} {
+    continue
+  }
+  if {[sta::pin_sim_logic_value [sta::get_port_pin_error port $port]] in {0 1}} {
+    continue
+  }
+  incr port_count
+  if {[unbounded $port]} {
+    lappend problems "port $name"
+  }
+}
+if {[llength $unloaded] > 0} {
+  puts "note: [llength $unloaded] cell outputs drive nothing, such as [join [lrange $unloaded 0 4] {, }]"
+}
+verdict "constraints $mode ($endpoint_count endpoints, $port_count ports)" [expr {[llength $problems] == 0}] \
+  "[llength $problems] without a required time, such as [join [lrange $problems 0 9] {, }]"
+
+if {$mode eq "func"} {
+  # placement
+  set placement_ok [expr {![catch {check_placement -verbose} message]}]
+  verdict placement $placement_ok $message
+
+  # macros: placed and fixed, inside the core, clear of each other
+  set core [$block getCoreArea]
+  set macros {}
+  set problems {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend problems "[$inst getName] is [$inst getPlacementStatus]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend problems "[$inst getName] leaves the core"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend problems "[$inst getName] overlaps [$other getName]"
+      }
+    }
+    lappend macros $inst
+  }
+  if {[llength $macros] == 0} {
+    lappend problems "no macro in the design"
+  }
+  verdict "macros ([llength $macros])" [expr {[llength $problems] == 0}] [join $problems "; "]
+
+  # supplies: every supply pin on a supply net
+  set problems {}
+  set supply_pins 0
+  foreach inst [$block getInsts] {
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      incr supply_pins
+      set net [[$inst getITerm $mterm] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne [$mterm getSigType]} {
+        lappend problems "[$inst getName]/[$mterm getName]"
+      }
+    }
+  }
+  verdict "supply pins ($supply_pins)" [expr {$supply_pins > 0 && [llength $problems] == 0}] \
+    "[llength $problems] unconnected, such as [lrange $problems 0 9]"
+}
+
+puts "check_placed $mode: $passed passed, $failed failed"
+if {$failed > 0} {
+  exit 1
+}

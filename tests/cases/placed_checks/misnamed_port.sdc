@@ -1,0 +1,3 @@
+# A budget on a port that the design lacks
+create_clock -name clk -period 1250 [get_ports clk]
+set_input_delay -clock clk -max 500 [get_ports {descriptor_valid}]
