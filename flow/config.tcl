@@ -89,6 +89,9 @@ set row_min_width 2.0
 # routing
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
+set route_layer_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # placement
 set place_density 0.62
@@ -100,9 +103,21 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*DC*}
 # clock tree
 # The platform prices clock wires at 51 ohm/um; the trunks will run on M5 (19 ohm/um).
 set clock_wire_layer M5
-set cts_root_buffer BUFx12f_ASAP7_75t_R
-set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set hold_margin 0.0
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_max_skew 40
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_lead 30
+set test_clock_tolerance 5
+# A long delay cell takes about 80 ps at the slow corner, so it is used only on a larger gap.
+array set test_clock_delay_cells {long HB4xp67_ASAP7_75t_R short BUFx2_ASAP7_75t_R step 100}
+set divider_flop {u_clock_reset.div_q*}
+set clock_select_cell u_clock_reset.u_clock_mux.u_mux
+set clock_unit_offset 1.0
+set hold_margin 10
+set route_hold_margin 5
+set hold_delay_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+set port_buffer_cell BUFx3_ASAP7_75t_R
 
 # scan
 set scan_chain_count 16

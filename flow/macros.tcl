@@ -79,6 +79,9 @@ foreach row {0 1} {
     } else {
       set channel_right [expr {[[$bank_inst($row,$column) getBBox] xMin] / double($dbu)}]
       lappend channels [list $channel_left $y $channel_right [expr {$y + $macro_height}]]
+      # Back-to-back macros keep two sites apart: the site grid alone leaves
+      # 20 nm, under the M4 spacing between their edges.
+      set x [expr {$x + 2 * $site_width}]
     }
   }
 }
@@ -164,6 +167,39 @@ foreach channel $channels {
   puts [format "channel %.2f %.2f %.2f %.2f: %d cells, %.0f%% of its area" $left $bottom $right $top \
     $member_count [expr {100 * $member_area / (($right - $left) * ($top - $bottom))}]]
   incr channel_index
+}
+
+# The router reaches a macro pin only along a track of its layer. Mirrored rows
+# and the flow context group land between tracks, so each macro moves by at most
+# half a pitch to put its pins on them. The fences above stay where they are.
+foreach inst [concat $calendar_macros $context_macros] {
+  set pin_box ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+      set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
+      set pin_box [$iterm getBBox]
+      break
+    }
+  }
+  set grid [$block findTrackGrid $layer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    lassign [$grid getGridPatternY 0] origin count step
+    set center [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+    set center [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  }
+  set offset [expr {($center - $origin) % $step}]
+  set shift [expr {$offset <= $step / 2 ? -$offset : $step - $offset}]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    $inst setLocation $x [expr {$y + $shift}]
+  } else {
+    $inst setLocation [expr {$x + $shift}] $y
+  }
+  $inst setPlacementStatus FIRM
 }
 
 foreach inst [concat $calendar_macros $context_macros] {

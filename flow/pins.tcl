@@ -57,8 +57,14 @@ proc place_edge_pins {names edge start end layers} {
       south { set location [list $position 0] }
       north { set location [list $position [expr {[$die yMax] / double($dbu)}]] }
     }
+    # A pin runs along its layer, so on the west and east edges it is long in x.
+    if {$edge in {west east}} {
+      set size [list $::pin_length $width]
+    } else {
+      set size [list $width $::pin_length]
+    }
     place_pin -pin_name $name -layer $layer_name -location $location \
-      -pin_size [list $width $::pin_length] -force_to_die_boundary -placed_status
+      -pin_size $size -force_to_die_boundary -placed_status
     incr index
   }
 }

@@ -8,20 +8,49 @@ layout_netlist := build/synth/tahoua_rpe.v
 floorplan_db := build/floorplan/tahoua_rpe.odb
 place_db := build/place/tahoua_rpe.odb
 cts_db := build/cts/tahoua_rpe.odb
+route_db := build/route/tahoua_rpe.odb
+eco_db := build/eco/tahoua_rpe.odb
+final_db := build/final/tahoua_rpe.odb
+final_gds := build/final/tahoua_rpe.gds
 
 floorplan_scripts := flow/config.tcl flow/netlist.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/pdn.tcl
 place_scripts := flow/config.tcl flow/netlist.tcl flow/place.tcl flow/scan_stitch.tcl
 cts_scripts := flow/config.tcl flow/cts.tcl
+route_scripts := flow/config.tcl flow/route.tcl
+eco_scripts := flow/config.tcl flow/eco.tcl
+finish_scripts := flow/config.tcl flow/finish.tcl
+
+# The final layout is the routed one, or with FINAL_FROM=eco the one after the ECO.
+FINAL_FROM ?= route
 
 $(floorplan_db): $(layout_netlist) $(floorplan_scripts)
 $(place_db): $(floorplan_db) constraints/func.sdc $(place_scripts)
 $(cts_db): $(place_db) constraints/func.sdc $(cts_scripts)
+$(route_db): $(cts_db) constraints/func.sdc $(route_scripts)
+$(eco_db): $(route_db) constraints/func.sdc $(eco_scripts)
+$(final_db): build/$(FINAL_FROM)/tahoua_rpe.odb $(finish_scripts)
 
-.PHONY: floorplan place cts check-floorplan layout-picture
+.PHONY: floorplan place cts route eco final check-floorplan layout-picture
 floorplan: $(floorplan_db)
 place: $(place_db)
 cts: $(cts_db)
+route: $(route_db)
+eco: $(eco_db)
+final: $(final_gds)
+
+# The GDS takes every cell from the kit's layouts. fakeram_256x64 has none, so
+# it keeps its LEF pins as an abstract.
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_DIR)/lef/fakeram_256x64.lef
+GDS_CELLS := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
+
+$(final_gds): $(final_db) scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def build/final/tahoua_rpe.def --top tahoua_rpe \
+	  --tech $(KIT_DIR)/KLayout/asap7.lyt $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(GDS_CELLS),--gds $(gds)) --abstract 'fakeram*' --out $@
 
 # Both stages are held to the floorplan and scan targets, from their DEF.
 check-floorplan: $(floorplan_db) $(place_db) scripts/check_floorplan.tcl
