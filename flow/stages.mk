@@ -24,12 +24,34 @@ finish_scripts := flow/config.tcl flow/finish.tcl
 # The final layout is the routed one, or with FINAL_FROM=eco the one after the ECO.
 FINAL_FROM ?= route
 
-$(floorplan_db): $(layout_netlist) $(floorplan_scripts)
-$(place_db): $(floorplan_db) constraints/func.sdc $(place_scripts)
-$(cts_db): $(place_db) constraints/func.sdc $(cts_scripts)
-$(route_db): $(cts_db) constraints/func.sdc $(route_scripts)
-$(eco_db): $(route_db) constraints/func.sdc $(eco_scripts)
-$(final_db): build/$(FINAL_FROM)/tahoua_rpe.odb $(finish_scripts)
+# A stage runs again only when the content of its inputs changes: its stamp holds a hash
+# of them and is rewritten only when that hash differs (stamp in the Makefile).
+floorplan_inputs := $(layout_netlist) $(floorplan_scripts)
+place_inputs := $(floorplan_db) constraints/func.sdc $(place_scripts)
+cts_inputs := $(place_db) constraints/func.sdc $(cts_scripts)
+route_inputs := $(cts_db) constraints/func.sdc $(route_scripts)
+eco_inputs := $(route_db) constraints/func.sdc $(eco_scripts) $(wildcard $(ECO_SPEF_DIR)/*.spef)
+final_inputs := build/$(FINAL_FROM)/tahoua_rpe.odb $(finish_scripts)
+
+build/floorplan/inputs.sha: $(floorplan_inputs) FORCE
+	$(call stamp,floorplan,$(floorplan_inputs))
+build/place/inputs.sha: $(place_inputs) FORCE
+	$(call stamp,place,$(place_inputs))
+build/cts/inputs.sha: $(cts_inputs) FORCE
+	$(call stamp,cts,$(cts_inputs))
+build/route/inputs.sha: $(route_inputs) FORCE
+	$(call stamp,route,$(route_inputs))
+build/eco/inputs.sha: $(eco_inputs) FORCE
+	$(call stamp,eco,$(eco_inputs))
+build/final/inputs.sha: $(final_inputs) FORCE
+	$(call stamp,final $(FINAL_FROM),$(final_inputs))
+
+$(floorplan_db): build/floorplan/inputs.sha
+$(place_db): build/place/inputs.sha
+$(cts_db): build/cts/inputs.sha
+$(route_db): build/route/inputs.sha
+$(eco_db): build/eco/inputs.sha
+$(final_db): build/final/inputs.sha
 
 .PHONY: floorplan place cts route eco final check-floorplan layout-picture
 floorplan: $(floorplan_db)
