@@ -342,9 +342,10 @@ commit that has been answered (R10). While the core is in reset the
 acknowledgment stays low and the commit waits.
 
 Origins, scales and bases take effect at once, because the scaler samples
-them for each descriptor. Every commit also carries a bucket width, and even
-an unchanged one is applied by the width change rule above, so a commit
-holds intake until the calendar is empty.
+them for each descriptor. Every commit also carries a bucket width. A width
+that differs from the one in use follows the width change rule above and
+holds intake until the calendar is empty. An unchanged width holds nothing,
+so a change of a base or a scale never stops intake (R20).
 
 Clocks and resets
 =================
@@ -358,6 +359,13 @@ four-state simulation included (R7). ``clk_ctrl`` is the output of the clock
 mux, which selects ``clk`` when ``test_mode`` is high and the divider
 otherwise, and the constraints create it there. Paths between ``clk`` and
 ``clk_ctrl`` are synchronous and timed in one core cycle, with no exception.
+
+Note that in a zero-delay simulation ``clk_ctrl`` rises a delta cycle after
+``clk``, so a control register sampling a core register on a shared edge takes
+the core register's new value. In silicon it takes the old one, one core
+cycle later. Every transfer between the domains is a level handshake or a
+counter read, so the outcome is the same either way and only the cycle count
+of a register access differs by one. The bench allows for it.
 
 Both reset inputs are asynchronous, active low and sampled by two-flop
 synchronizers on ``clk``. All resets inside are synchronous because the
@@ -526,3 +534,26 @@ typical-only SRAM model.
 
 The block is flat, so sign-off timing sees every path and there is no flat
 timing across a hierarchy to check.
+
+RTL freeze and outline
+======================
+
+The RTL is frozen at commit ``ddb11a5``. Later RTL changes need a reason from
+a report, a review or a failing test. The first synthesis held about 71,800
+cells, well above the planned 59,000, because the occupancy loop alone takes
+about 21,000 cells (about 30 for each bucket). No window setting comes near
+50,000 placed instances, so ``REWRITE_BYTES`` is set to 64, the nearest. With
+it a frame whose TCP checksum lies past byte 63 (IPv4 options, or two VLAN
+tags with a long IPv4 header) passes unchanged and is counted. The outline
+was then fixed from the cell area of the first synthesis with scan twins, as
+derived above.
+
+=============  ===================  ============
+Outline        Width x height (um)  Area (um2)
+=============  ===================  ============
+die            226.152 x 181.980    41,155
+core           221.832 x 177.660    39,411
+=============  ===================  ============
+
+The core margin is 2.16 um on every side. The flop count is about 18,200, so
+the 16 chains hold about 1,140 flops each, under the limit of 1,500.

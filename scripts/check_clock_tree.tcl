@@ -157,9 +157,22 @@ if {$spef ne ""} {
 }
 
 # Sinks are register and SRAM clock pins. A clock gate has one too, but it drives the tree on.
+# The divider flop is left out as well: it is clocked straight from the root buffer by
+# design, because its output starts the clk_ctrl tree, so it is part of the tree.
+set clock_sources [setting_from_env CLOCK_CHECK_SOURCE_CELLS {*u_clock_reset.div_q*}]
 set sinks [dict create]
 dict for {name pin} $tree_pins {
   if {[get_property $pin direction] ne "input" || ![get_property $pin is_register_clock]} {
+    continue
+  }
+  set cell_name [get_full_name [get_cells -of_objects $pin]]
+  set source_cell 0
+  foreach pattern $clock_sources {
+    if {[string match $pattern $cell_name]} {
+      set source_cell 1
+    }
+  }
+  if {$source_cell} {
     continue
   }
   if {[dict exists $tree_cells [get_full_name [get_cells -of_objects $pin]]]} {

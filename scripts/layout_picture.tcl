@@ -12,7 +12,7 @@ read_lef $macro_lef
 read_def $def_file
 
 # Power straps and the end caps would hide the cells.
-save_image -width 1600 \
+save_image -width [setting_from_env PICTURE_WIDTH 1600] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/*  false} \
