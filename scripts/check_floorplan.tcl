@@ -133,10 +133,15 @@ foreach inst $macros {
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend problems "outside the core"
   }
+  # Macros sit on the site grid in x. In y the flow moves them by up to half an M4 pitch
+  # so that their M4 pins land on tracks, so y is held only to the manufacturing grid.
   set x_sites [expr {([um [$box xMin]] - $core_x) / $site_width}]
-  set y_rows [expr {([um [$box yMin]] - $core_y) / $row_height}]
-  if {abs($x_sites - round($x_sites)) > 1e-3 || abs($y_rows - round($y_rows)) > 1e-3} {
-    lappend problems "off the placement grid"
+  set y_nm [expr {[um [$box yMin]] * 1000.0}]
+  if {abs($x_sites - round($x_sites)) > 1e-3} {
+    lappend problems "off the site grid in x"
+  }
+  if {abs($y_nm - round($y_nm)) > 1e-3} {
+    lappend problems "off the manufacturing grid in y"
   }
   foreach other $macros {
     if {$other ne $inst && [overlaps $box [$other getBBox]]} {
