@@ -28,7 +28,7 @@ BENCH_PERIOD := $(shell jq -r '.clocks[0].period_ns' design.json)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .PHONY: all setup synth sim ci signoff clean FORCE
-all: synth final
+all: synth final views
 
 include flow/stages.mk
 include tools/tools.mk
@@ -190,7 +190,7 @@ ci:
 signoff: all
 	failed=0; \
 	signoff run $(SIGNOFF_CONFIG) || failed=1; \
-	for check in check-memories check-xprop check-scan check-clock-tree; do \
+	for check in check-memories check-floorplan check-xprop check-scan check-clock-tree; do \
 	  $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
 	tclsh scripts/cell_report.tcl --max-slvt-percent 32 $(BUILD)/final/$(TOP).v | grep -E 'SLVT' || failed=1; \

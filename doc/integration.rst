@@ -118,7 +118,7 @@ drop is held within 2% on each rail inside the block, and the drop in the chip's
 Views
 =====
 
-``make views`` builds the hand-off views under ``build/``.
+``make views`` builds the hand-off views under ``build/views/`` from the final layout, in about 30 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -127,19 +127,25 @@ Views
    * - View
      - Contents
    * - GDS
-     - Final layout with the macros merged
+     - Final layout. fakeram_256x64 has no layout in the kit, so it stays an
+       abstract with its LEF pins
    * - LEF
      - Abstract with pins, obstructions and supply pins
    * - Liberty
-     - One timing model per corner, slow and fast
+     - One timing model per corner (SS, TT and FF), each written in a
+       session of its own from the functional SDC without its driving cell,
+       with parasitics extracted in that session
    * - netlist
      - Scan-inserted, final netlist
    * - SPEF
-     - Extracted parasitics of the final routing
+     - Extracted parasitics of the final routing, one file per corner
    * - SDC
-     - One constraint file per mode, ``func`` and ``shift``
+     - One constraint file per mode, ``func`` and ``shift``. Both source
+       the port budget helper of the sign-off command (``at_mean_arrival``),
+       so the receiver needs that file or must replace the port delays
    * - pin order
-     - Side, layer and order of every pin
+     - Side, layer and position of every pin, as a table and as the
+       floorplan's own pin script
 
 Every port path ends at a register next to its pin, so no SRAM arc appears in
 the Liberty models, and the typical-only SRAM model does not affect them.
