@@ -9,7 +9,9 @@ step: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans and the design's own
 hazards. They recomputed its budgets and reported only faults that they
 could show with a failing case. R1 to R16 came from that review and R17 to
-R22 from a second reading after the first fixes. Every fix below is part of
+R22 from a second reading after the first fixes. R23 was found by the
+testbench on the implementation, whose drain rule gained the jump described
+in the specification. That change has not yet had a review of its own. Every fix below is part of
 the Tahoua-RPE specification, and each finding is covered by a testbench run
 (``+test=NAME``) or a flow run. Later changes to the architecture get the
 same review.
@@ -172,3 +174,13 @@ same review.
      - minor
      - The shift mode's constraints leave ``scan_en`` free
      - Sign-off timing in shift mode
+   * - R23
+     - Width 1, steady traffic with descriptors a few ticks late. The drain
+       pointer moves at most one bucket a cycle, so every cycle spent on a
+       late insert leaves it further behind ``now``, and such descriptors
+       wait up to 75 cycles after 400 of them
+     - minor
+     - The pointer jumps to the bucket of ``now`` when the calendar is empty.
+       No fix under steady traffic, because a two-bucket move costs about
+       2,000 cells and the order is never broken. Listed as open
+     - ``late`` (bound of 20 cycles from intake to fetch, met with no margin)

@@ -118,6 +118,16 @@ of ``d`` saw no insert into ``d``. So the pointer never passes ``now``, and
 the current bucket keeps being claimed while late descriptors arrive in it.
 Both closed bits of a bucket clear when the drain pointer leaves it.
 
+The move is decided a cycle early, so the pointer already reads ``d + 1`` in
+the cycle in which ``now`` first equals ``(d + 1) << bucket_log2``, and a
+newly due bucket is claimed in that cycle. The pointer moves by at most one
+bucket a cycle, so at a width of one tick any cycle spent on a late insert
+into ``d`` leaves it behind ``now`` for good. To recover, when the calendar
+holds no slot, no insert is waiting and the pointer lags, it jumps to the
+bucket of ``now``, as on a width change (R23). Under steady traffic at a
+width of one tick the lag can still grow until the calendar empties, which
+delays descriptors that are late by a few ticks but never reorders them.
+
 Note that a descriptor can be fetched up to ``2**bucket_log2 - 1`` ticks
 before its departure, because its whole bucket becomes due at the bucket's
 start.
@@ -198,8 +208,9 @@ overflows.
 Claims and the fetch queue
 --------------------------
 
-A claim is issued only when the eight-entry fetch queue has room for its
-slots, counting the slots still on their way from the SRAMs. Slots leave the
+A claim is issued only when the eight-entry fetch queue has room for four
+slots, whatever the bucket holds, counting the slots still on their way from
+the SRAMs. This keeps the room test off the count read. Slots leave the
 queue one a cycle in slot order, which is insert order within a bucket.
 From a bucket becoming due to its first fetch request takes five cycles:
 claim, SRAM read, read data register, queue and output register. The bound
