@@ -10,6 +10,14 @@ proc setting_from_env {name default} {
   return $default
 }
 
+# Shift mode as a second timing mode with its own two corners. The stage must
+# have read the functional constraints under set_mode func first.
+proc add_shift_mode {} {
+  read_sdc -mode shift $::shift_sdc_file
+  define_scene shift_slow -mode shift -liberty $::slow_libs
+  define_scene shift_fast -mode shift -liberty $::fast_libs
+}
+
 # design and inputs
 set design_top tahoua_rpe
 set build_dir [setting_from_env BUILD_DIR $project_dir/build]
@@ -78,6 +86,8 @@ set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set mesh_m8 {-width 1.6 -spacing 1.0 -pitch 16.2 -offset 4.0}
 set mesh_m9 {-width 1.6 -spacing 1.0 -pitch 16.2 -offset 4.0}
 set cut_pitch_upper 0.114
+set cut_pitch_stack {0.34 0.08}
+set stack_columns 2
 set power_layers {M8 M9}
 
 # taps
@@ -108,15 +118,17 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew 40
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_clock_lead 30
-set test_clock_tolerance 5
+# The test clock stops at most about one short delay cell ahead of the core.
+set test_clock_lead 30
 # A long delay cell takes about 80 ps at the slow corner, so it is used only on a larger gap.
 array set test_clock_delay_cells {long HB4xp67_ASAP7_75t_R short BUFx2_ASAP7_75t_R step 100}
 set divider_flop {u_clock_reset.div_q*}
 set clock_select_cell u_clock_reset.u_clock_mux.u_mux
 set clock_unit_offset 1.0
 set hold_margin 10
-set route_hold_margin 5
+set route_hold_margin 10
 set hold_delay_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+set shift_sdc_file $project_dir/constraints/shift.sdc
 set port_buffer_cell BUFx3_ASAP7_75t_R
 
 # scan

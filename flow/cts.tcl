@@ -12,6 +12,7 @@ foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
 read_db $build_dir/place/$design_top.odb
+set_mode func
 read_sdc $sdc_file
 source $rc_script
 set_wire_rc -clock -layer $clock_wire_layer
@@ -266,20 +267,39 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 
-# In test mode the mux passes clk to the control registers, ahead of their
-# functional clock by the divider's clock-to-output and inverter, and hold then
-# fails from them into the core registers. Delay cells in front of the mux's clk
-# input make up the difference, so that both modes see the same tree.
+# In test mode the mux passes clk straight to the control registers, which then
+# belong to clk and its insertion and skew limits. Delay cells in front of the
+# mux's clk input bring them to just ahead of the latest core register, where
+# the fewest shift paths need hold padding. Their functional clock, later by the
+# divider's clock-to-output and inverter, stays as it is.
 set mux_clock_pin [pin_of $clock_mux B1]
 set mux_divider_pin [pin_of $clock_mux A1]
 estimate_parasitics -placement
-set gap [expr {[get_property $mux_divider_pin arrival_max_rise] - [get_property $mux_clock_pin arrival_max_rise]}]
-puts [format "clock unit: test clock %.1f ps ahead of the divider at the mux" $gap]
+# The control registers count under clk as well, since clk_ctrl is derived from it.
+set control_latest 0.0
+set control_pins [dict create]
+foreach pin [all_registers -clock clk_ctrl -edge_triggered -clock_pins] {
+  dict set control_pins [get_full_name $pin] 1
+  set control_latest [expr {max($control_latest, [get_property $pin arrival_max_rise])}]
+}
+set core_latest 0.0
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  if {![dict exists $control_pins [get_full_name $pin]]} {
+    set core_latest [expr {max($core_latest, [get_property $pin arrival_max_rise])}]
+  }
+}
+proc test_clock_ahead {} {
+  set gap [expr {[get_property $::mux_divider_pin arrival_max_rise] - [get_property $::mux_clock_pin arrival_max_rise]}]
+  return [expr {$::core_latest - ($::control_latest - $gap)}]
+}
+set lead [test_clock_ahead]
+puts [format "clock unit: control registers %.1f ps, core registers %.1f ps, test clock %.1f ps ahead" \
+  $control_latest $core_latest $lead]
 set delay_index 0
-while {$gap > $test_clock_tolerance && $delay_index < 12} {
-  set cell [expr {$gap > $test_clock_delay_cells(step) ? $test_clock_delay_cells(long) : $test_clock_delay_cells(short)}]
+while {$lead > $test_clock_lead && $delay_index < 12} {
+  set cell [expr {$lead > $test_clock_delay_cells(step) ? $test_clock_delay_cells(long) : $test_clock_delay_cells(short)}]
   set delay [odb::dbInst_create $block [$db findMaster $cell] clk_test_delay_$delay_index]
-  set delay_net [odb::dbNet_create $block clk_test_delay_$delay_index]
+  set delay_net [odb::dbNet_create $block clk_test_delay_net_$delay_index]
   set mux_input [$clock_mux findITerm B1]
   set upstream [$mux_input getNet]
   $mux_input disconnect
@@ -291,9 +311,9 @@ while {$gap > $test_clock_tolerance && $delay_index < 12} {
   set_dont_touch [get_cells clk_test_delay_$delay_index]
   incr delay_index
   estimate_parasitics -placement
-  set gap [expr {[get_property $mux_divider_pin arrival_max_rise] - [get_property $mux_clock_pin arrival_max_rise]}]
+  set lead [test_clock_ahead]
 }
-puts [format "clock unit: %d delay cells on the test clock, %.1f ps left" $delay_index $gap]
+puts [format "clock unit: %d delay cells on the test clock, %.1f ps ahead of the core registers" $delay_index $lead]
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -309,6 +329,20 @@ unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_delay_cells
 repair_timing -setup -setup_margin $setup_margin
+
+# Shift mode times the control registers on the test clock, ahead of their
+# functional clock, so the paths from them into the core get their hold
+# padding here. It comes last because a setup repair with both modes loaded
+# takes out the scan enable buffers.
+add_shift_mode
+set_mode shift
+estimate_parasitics -placement
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set_dont_use $hold_delay_cells
+report_checks -path_delay min -format end -group_path_count 5
+set_mode func
+estimate_parasitics -placement
 
 # Hold buffers in front of a macro join its channel, so that they sit by its pins.
 set joined 0

@@ -16,9 +16,10 @@ add_pdn_stripe -grid core_grid -layer M9 {*}$mesh_m9 -starts_with POWER
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
-# M6 and M8 both run east-west, so M6 joins the mesh through stacks up to M9. The stock
-# via arrays above M6 stand too close for the deck, so the cut pitch is widened.
-add_pdn_connect -grid core_grid -layers {M6 M9} -cut_pitch $cut_pitch_upper
+# M6 and M8 both run east-west, so M6 joins the mesh through stacks up to M9. The
+# long V6 cuts need 45 nm between them, and the M7 landing of a stack may be at most
+# 0.64 um wide, so each stack has two columns at a wider pitch.
+add_pdn_connect -grid core_grid -layers {M6 M9} -cut_pitch $cut_pitch_stack -max_columns $stack_columns
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch $cut_pitch_upper
 
 # SRAMs: the core M5 straps run over each macro and drop onto its M4 supply stripes

@@ -124,7 +124,7 @@ set leaf_count 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set order [lindex $chains $chain]
   set trunk [odb::dbInst_create $block $trunk_master "scan_enable_trunk_$chain"]
-  set trunk_net [odb::dbNet_create $block "scan_enable_trunk_$chain"]
+  set trunk_net [odb::dbNet_create $block "scan_enable_trunk_net_$chain"]
   [$trunk findITerm A] connect $scan_enable_net
   [$trunk findITerm Y] connect $trunk_net
   set trunk_x 0
@@ -132,7 +132,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   for {set start 0} {$start < [llength $order]} {incr start $scan_enable_leaf_fanout} {
     set group [lrange $order $start [expr {$start + $scan_enable_leaf_fanout - 1}]]
     set leaf [odb::dbInst_create $block $leaf_master "scan_enable_leaf_${chain}_$start"]
-    set leaf_net [odb::dbNet_create $block "scan_enable_leaf_${chain}_$start"]
+    set leaf_net [odb::dbNet_create $block "scan_enable_leaf_net_${chain}_$start"]
     [$leaf findITerm A] connect $trunk_net
     [$leaf findITerm Y] connect $leaf_net
     set sum_x 0

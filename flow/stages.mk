@@ -28,7 +28,7 @@ FINAL_FROM ?= route
 # of them and is rewritten only when that hash differs (stamp in the Makefile).
 floorplan_inputs := $(layout_netlist) $(floorplan_scripts)
 place_inputs := $(floorplan_db) constraints/func.sdc $(place_scripts)
-cts_inputs := $(place_db) constraints/func.sdc $(cts_scripts)
+cts_inputs := $(place_db) constraints/func.sdc constraints/shift.sdc $(cts_scripts)
 route_inputs := $(cts_db) constraints/func.sdc $(route_scripts)
 eco_inputs := $(route_db) constraints/func.sdc $(eco_scripts) $(wildcard $(ECO_SPEF_DIR)/*.spef)
 final_inputs := build/$(FINAL_FROM)/tahoua_rpe.odb $(finish_scripts)
@@ -81,3 +81,41 @@ check-floorplan: $(floorplan_db) $(place_db) scripts/check_floorplan.tcl
 
 layout-picture: $(place_db) scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+
+# hand-off views
+# The timing views are written from the functional SDC without its driving cells,
+# because the timing model would count the clock port's driver into every arc.
+views_dir := build/views
+view_corners := SS TT FF
+view_files := $(addprefix $(views_dir)/tahoua_rpe,.gds .lef .v .pins.tcl .pins.txt .func.sdc .shift.sdc .func.model.sdc \
+  $(foreach corner,$(view_corners),_$(corner).lib _$(corner).spef))
+view_inputs := $(final_db) flow/config.tcl flow/views.tcl
+
+$(views_dir)/tahoua_rpe.func.model.sdc: constraints/func.sdc
+	mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $< > $@.new
+	! grep -q set_driving_cell $@.new
+	mv $@.new $@
+
+$(views_dir)/tahoua_rpe.%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(views_dir)/tahoua_rpe.gds: $(final_gds)
+	mkdir -p $(@D)
+	cp $< $@
+
+# The netlist holds the scan chains, and the pin order is the floorplan stage's,
+# which every later stage keeps.
+$(views_dir)/tahoua_rpe.v: $(final_db)
+	mkdir -p $(@D)
+	cp build/final/tahoua_rpe.v $@
+
+$(views_dir)/tahoua_rpe.pins.tcl: $(final_db)
+	mkdir -p $(@D)
+	cp build/floorplan/tahoua_rpe.pins.tcl $@
+
+.PHONY: views
+views: $(view_files)
+	for file in $^; do test -s $$file || { echo "empty view $$file"; exit 1; }; done
+	grep -h '^views:' $(views_dir)/*.log
