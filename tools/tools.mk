@@ -71,3 +71,16 @@ define run_equivalence
 	cd $(PROOF_DIR) && { eqcheck --config job.yaml > check.log 2>&1 && status=0 || status=$$?; \
 	  tail -n 20 check.log; echo "equivalence exit $$status"; test $$status -eq 0; }
 endef
+
+# hand-off views
+# Each corner's timing views come from a session of its own, because with a second
+# corner loaded the fast model gets the slow clock-to-output.
+$(views_dir)/$(TOP).lef $(views_dir)/$(TOP).pins.txt &: $(view_inputs)
+	mkdir -p $(@D)
+	$(call layout,flow/views.tcl,$(@D)/layout.log) > /dev/null \
+	  || { tail -n 40 $(@D)/layout.log; exit 1; }
+
+$(views_dir)/$(TOP)_%.lib $(views_dir)/$(TOP)_%.spef: $(view_inputs) $(views_dir)/$(TOP).func.model.sdc
+	mkdir -p $(@D)
+	VIEW_CORNER=$* $(call layout,flow/views.tcl,$(@D)/$*.log) > /dev/null \
+	  || { tail -n 40 $(@D)/$*.log; exit 1; }
