@@ -16,8 +16,10 @@ r04   tree from the root, route, GDS     c4c6922   GDS          +57.6   0      +
 r05   first whole sign-off               c4c6922   sign-off     +57.6   0      +4.2   0         0    13,069 um2
 r06   fixes, second whole sign-off       ed3cf78   sign-off     +76.0   0      +7.4   0         0    13,142 um2
 r07   denser M9 mesh, drop only          5e165aa   drop check   -       -      -      -         0    -
+r08   make signoff, clean checkout       5e165aa   sign-off     +76.0   0      +7.4   0         0    13,142 um2
 ====  =================================  ========  ===========  ======  =====  =====  ========  ===  ===========
 
-r06 is the last whole sign-off run. It failed only the static IR drop check
+r06 and r08 are the last whole sign-off runs, r08 from a clean checkout with
+a byte-identical layout. It failed only the static IR drop check
 (4.13%), which stands in ``signoff/pending``. ``runs/signoff.csv`` holds its
 recorded figures.
