@@ -89,22 +89,50 @@ foreach iterm [$divider_out getITerms] {
 
 # The root net keeps the divider and the mux. A trunk buffer beside them takes
 # every other sink, and the register tree is built behind it.
+proc gated_macro {inst} {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    return ""
+  }
+  set macros {}
+  foreach load [$gated_net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    if {![[[$load getInst] getMaster] isBlock]} {
+      return ""
+    }
+    lappend macros [$load getInst]
+  }
+  return [expr {[llength $macros] == 1 ? [lindex $macros 0] : ""}]
+}
+
 set macro_clock_pins {}
+set macro_of_pin [dict create]
 set trunk_loads {}
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
   if {$inst eq $divider || $inst eq $clock_mux} {
     continue
   }
+  set macro [gated_macro $inst]
   if {[[$inst getMaster] isBlock]} {
     lappend macro_clock_pins $iterm
+    dict set macro_of_pin $iterm $inst
+  } elseif {$macro ne ""} {
+    lappend macro_clock_pins $iterm
+    dict set macro_of_pin $iterm $macro
   } else {
     lappend trunk_loads $iterm
   }
 }
 
-# SRAM clock pins come off before the tree, so that the builder does not put
-# them on a macro tree of their own that runs far ahead of the registers.
+# SRAM clock pins, and the clock gates in front of them, come off before the
+# tree, so that the builder does not put them on a macro tree of their own that
+# runs far ahead of the registers.
 foreach iterm $macro_clock_pins {
   $iterm disconnect
 }
@@ -136,15 +164,18 @@ puts "clock unit: [llength $trunk_loads] sinks on [$trunk_net getName], [llength
 # With a list of nets, the builder leaves nets behind clock gates alone unless
 # they are listed too, so every gate's output joins the list.
 set tree_nets [list [$trunk_net getName] [$control_net getName]]
+set sram_gate_count 0
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[gated_macro $inst] ne ""} {
+    incr sram_gate_count
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
     set gated_net [[$inst findITerm GCLK] getNet]
     if {$gated_net ne "NULL"} {
       lappend tree_nets [$gated_net getName]
     }
   }
 }
-puts "clock tree: [llength $tree_nets] nets, [expr {[llength $tree_nets] - 2}] behind clock gates"
+puts "clock tree: [llength $tree_nets] nets, [expr {[llength $tree_nets] - 2}] behind clock gates, $sram_gate_count SRAM gates left out"
 
 # Gated branches first, so that the trunk tree sees their delay behind each gate
 # and balances them against the free registers. The trunk tree must not wait for
@@ -190,10 +221,11 @@ while {[llength $pending] > 0} {
 }
 puts "register tree: [llength $leaf_buffers] leaf buffers"
 
-# Each SRAM clock pin gets a buffer of its own on the channel side, where its
-# pins are.
+# Each SRAM clock pin, or its clock gate, gets a buffer of its own on the
+# channel side, where the SRAM's pins are.
 foreach iterm $macro_clock_pins {
-  set macro [$iterm getInst]
+  set macro [dict get $macro_of_pin $iterm]
+  set gate [expr {[$iterm getInst] eq $macro ? "" : [$iterm getInst]}]
   set macro_box [$macro getBBox]
   if {[$macro getOrient] in {MY R180}} {
     set pin_x [expr {[$macro_box xMax] + round(1.0 * $dbu)}]
@@ -219,6 +251,10 @@ foreach iterm $macro_clock_pins {
   $iterm connect $net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
+  if {$gate ne ""} {
+    $gate setLocation $pin_x [expr {$pin_y + [[$buffer getMaster] getHeight]}]
+    $gate setPlacementStatus PLACED
+  }
 
   # Of the three levels above the nearest leaf, the buffer hangs on the one that
   # clocks the SRAM closest to sram_clock_lead ahead of that leaf's registers.
