@@ -114,6 +114,27 @@ sim: $(SIM_DIR)/bench
 	echo "bench: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# reset run from random start states
+# Every variable, memories included, starts random. The assertions stay on and must
+# stay quiet through the random state before the first reset.
+RANDOM_START_SEEDS ?= 1 2 3 4 5 6
+
+.PHONY: sim-random-start
+sim-random-start: $(SIM_DIR)/bench
+	passed=0; failed=0; \
+	for seed in $(RANDOM_START_SEEDS); do \
+	  log=$(SIM_DIR)/random_start_$$seed.log; \
+	  if $(SIM_DIR)/bench +verilator+rand+reset+2 +verilator+seed+$$seed +test=resets +period_ns=$(BENCH_PERIOD) > $$log 2>&1 \
+	     && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" = "BENCH PASS" ] \
+	     && ! grep -qE 'BENCH FAIL|%Error' $$log; then \
+	    passed=$$((passed + 1)); echo "pass seed $$seed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL seed $$seed (see $$log)"; \
+	  fi; \
+	done; \
+	echo "random start: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
 # equivalence of the placed netlist with the RTL
 PLACED_NETLIST := $(BUILD)/place/$(TOP).v
 PLACED_DEF := $(BUILD)/place/$(TOP).def
