@@ -77,10 +77,46 @@ endef
 # corner loaded the fast model gets the slow clock-to-output.
 $(views_dir)/$(TOP).lef $(views_dir)/$(TOP).pins.txt &: $(view_inputs)
 	mkdir -p $(@D)
-	$(call layout,flow/views.tcl,$(@D)/layout.log) > /dev/null \
+	VIEW_STEP=abstract $(call layout,flow/views.tcl,$(@D)/layout.log) > /dev/null \
 	  || { tail -n 40 $(@D)/layout.log; exit 1; }
 
-$(views_dir)/$(TOP)_%.lib $(views_dir)/$(TOP)_%.spef: $(view_inputs) $(views_dir)/$(TOP).func.model.sdc
+$(views_dir)/$(TOP)_%.spef: $(view_inputs)
 	mkdir -p $(@D)
-	VIEW_CORNER=$* $(call layout,flow/views.tcl,$(@D)/$*.log) > /dev/null \
+	VIEW_STEP=parasitics VIEW_CORNER=$* $(call layout,flow/views.tcl,$(@D)/$*_spef.log) > /dev/null \
+	  || { tail -n 40 $(@D)/$*_spef.log; exit 1; }
+
+$(foreach mode,$(view_modes),$(views_dir)/$(TOP).$(mode).sdc): $(views_dir)/$(TOP).%.sdc: \
+  constraints/%.sdc $(view_inputs) $(views_dir)/$(TOP)_SS.spef
+	mkdir -p $(@D)
+	VIEW_STEP=constraints VIEW_MODE=$* $(call layout,flow/views.tcl,$(@D)/$*.log) > /dev/null \
 	  || { tail -n 40 $(@D)/$*.log; exit 1; }
+
+$(views_dir)/$(TOP)_%.lib: $(view_inputs) $(views_dir)/$(TOP)_%.spef $(views_dir)/$(TOP).func.model.sdc
+	mkdir -p $(@D)
+	VIEW_STEP=model VIEW_CORNER=$* $(call layout,flow/views.tcl,$(@D)/$*.log) > /dev/null \
+	  || { tail -n 40 $(@D)/$*.log; exit 1; }
+
+# read-back of the views, one session for each check in scripts/check_views.tcl
+view_check = VIEW_DIE='$(view_die)' laypnr -no_init -no_splash -exit -threads $(CHECK_THREADS) -log $(1) \
+  scripts/check_views.tcl > /dev/null
+
+$(view_checks_dir)/%.log: $(view_check_inputs)
+	mkdir -p $(@D)
+	VIEW_CHECK=$* $(call view_check,$@.new) || { tail -n 30 $@.new; exit 1; }
+	mv $@.new $@
+
+# A broken copy of one view among links to the others
+$(view_cases_dir)/%.refused: tests/cases/hand_off_views/%.sed $(view_check_inputs)
+	rm -rf $(view_cases_dir)/$*
+	mkdir -p $(view_cases_dir)/$*
+	ln -s $(abspath $(view_files)) $(view_cases_dir)/$*/
+	view=$$(sed -n '1s/^# \([^ :]*\):.*/\1/p' $<); test -n "$$view"; \
+	case_dir=$(view_cases_dir)/$*; \
+	rm $$case_dir/$$view; \
+	sed -f $< $(views_dir)/$$view > $$case_dir/$$view; \
+	if cmp -s $(views_dir)/$$view $$case_dir/$$view; then echo "$*: $$view unchanged"; exit 1; fi; \
+	if VIEW_CHECK=$(firstword $(subst ., ,$*)) VIEWS_DIR=$$case_dir $(call view_check,$$case_dir/check.log); then \
+	  tail -n 20 $$case_dir/check.log; echo "$*: the broken $$view passed"; exit 1; fi; \
+	grep -q "^views check: $$view FAIL" $$case_dir/check.log \
+	  || { tail -n 20 $$case_dir/check.log; echo "$*: no verdict on $$view"; exit 1; }; \
+	grep -A 20 '^views check: .* FAIL' $$case_dir/check.log > $@
