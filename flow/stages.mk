@@ -83,23 +83,21 @@ layout-picture: $(place_db) scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 
 # hand-off views
-# The timing views are written from the functional SDC without its driving cells,
-# because the timing model would count the clock port's driver into every arc.
+# The SDC views are written by the timer from the constraints of each mode, so
+# they hold plain numbers and source nothing. The timing views are written from
+# the functional one without its driving cells, because the timing model would
+# count the clock port's driver into every arc.
 views_dir := build/views
 view_corners := SS TT FF
+view_modes := func shift
 view_files := $(addprefix $(views_dir)/tahoua_rpe,.gds .lef .v .pins.tcl .pins.txt .func.sdc .shift.sdc .func.model.sdc \
   $(foreach corner,$(view_corners),_$(corner).lib _$(corner).spef))
 view_inputs := $(final_db) flow/config.tcl flow/views.tcl
 
-$(views_dir)/tahoua_rpe.func.model.sdc: constraints/func.sdc
-	mkdir -p $(@D)
+$(views_dir)/tahoua_rpe.func.model.sdc: $(views_dir)/tahoua_rpe.func.sdc
 	sed '/^set_driving_cell /d' $< > $@.new
 	! grep -q set_driving_cell $@.new
 	mv $@.new $@
-
-$(views_dir)/tahoua_rpe.%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
 
 $(views_dir)/tahoua_rpe.gds: $(final_gds)
 	mkdir -p $(@D)
@@ -115,7 +113,43 @@ $(views_dir)/tahoua_rpe.pins.tcl: $(final_db)
 	mkdir -p $(@D)
 	cp build/floorplan/tahoua_rpe.pins.tcl $@
 
-.PHONY: views
-views: $(view_files)
-	for file in $^; do test -s $$file || { echo "empty view $$file"; exit 1; }; done
+# read-back of the views
+# Each view is read once as an integrator would read it, and the views target
+# fails on any view that does not read cleanly. The die is the one fixed at RTL
+# freeze (Specification, RTL freeze and outline).
+view_die := 226.152 181.980
+view_checks_dir := $(views_dir)/check
+view_checks := abstract netlist $(foreach corner,$(view_corners),$(corner)_lib $(corner)_spef) $(view_modes)
+view_check_logs := $(foreach check,$(view_checks) gds,$(view_checks_dir)/$(check).log)
+view_check_inputs := $(view_files) scripts/check_views.tcl constraints/func.sdc constraints/shift.sdc
+
+# fakeram_256x64 has no layout in the kit, so its cell may stay empty.
+check_gds = $(PYTHON_EXE) scripts/check_views_gds.py --top tahoua_rpe --die $(view_die) --black-box 'fakeram*'
+
+$(view_checks_dir)/gds.log: $(views_dir)/tahoua_rpe.gds scripts/check_views_gds.py
+	mkdir -p $(@D)
+	$(check_gds) $< > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+.PHONY: views check-views-cases
+views: $(view_files) $(view_check_logs)
+	for file in $(view_files); do test -s $$file || { echo "empty view $$file"; exit 1; }; done
 	grep -h '^views:' $(views_dir)/*.log
+	grep -h '^views check:' $(view_check_logs)
+
+# Each case under tests/cases/hand_off_views breaks one view, and the read-back
+# must refuse every one of them for that view. A sed script names its view on
+# its first line and its check before the first dot of its name.
+view_cases_dir := build/views/cases
+view_cases := $(basename $(notdir $(wildcard tests/cases/hand_off_views/*.sed tests/cases/hand_off_views/*.gds)))
+
+$(view_cases_dir)/%.refused: tests/cases/hand_off_views/%.gds scripts/check_views_gds.py
+	mkdir -p $(@D)
+	if $(check_gds) $< > $(@D)/$*.log; then \
+	  cat $(@D)/$*.log; echo "$*: the broken GDS passed"; exit 1; fi
+	grep '^views check: $(notdir $<) FAIL' $(@D)/$*.log
+	grep -A 20 '^views check: .* FAIL' $(@D)/$*.log > $@
+
+check-views-cases: $(foreach case,$(view_cases),$(view_cases_dir)/$(case).refused)
+	for file in $^; do echo "$$(basename $$file .refused):"; sed 's/^/  /' $$file; done
+	echo "$(words $^) broken views refused"

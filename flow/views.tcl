@@ -1,10 +1,18 @@
-# Hand-off views of the final layout: abstract and pin table, or with VIEW_CORNER one corner's timing
+# Hand-off views of the final layout, one step a session (VIEW_STEP)
 
 source [file join [file dirname [info script]] config.tcl]
 set views_dir $build_dir/views
-set view_corner [setting_from_env VIEW_CORNER ""]
+set view_step [setting_from_env VIEW_STEP abstract]
+set view_corner [setting_from_env VIEW_CORNER SS]
+set view_mode [setting_from_env VIEW_MODE func]
 
-if {$view_corner eq ""} {
+proc read_corner_libs {corner} {
+  foreach lib $::slow_libs {
+    read_liberty [string map [list _SS_ _${corner}_] $lib]
+  }
+}
+
+if {$view_step eq "abstract"} {
   read_db $build_dir/final/$design_top.odb
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -68,21 +76,38 @@ if {$view_corner eq ""} {
       }
     }
   }
-} else {
-  foreach lib $slow_libs {
-    read_liberty [string map [list _SS_ _${view_corner}_] $lib]
-  }
+} elseif {$view_step eq "parasitics"} {
+  # The corner's Liberty is read first, because the extraction comes out
+  # different without it.
+  read_corner_libs $view_corner
+  read_db $build_dir/final/$design_top.odb
+  source $rc_script
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $views_dir/${design_top}_$view_corner.spef
+  puts "views: $view_corner parasitics written"
+} elseif {$view_step eq "constraints"} {
+  # The mode's constraints are read with the slow parasitics and written back
+  # by the timer. Each port budget then stands as a plain delay from a named
+  # register clock pin, and the file sources nothing.
+  set mode_sdc [dict get [list func $sdc_file shift $shift_sdc_file] $view_mode]
+  read_corner_libs SS
+  read_db $build_dir/final/$design_top.odb
+  read_spef $views_dir/${design_top}_SS.spef
+  set ::clock_tree_built 1
+  read_sdc $mode_sdc
+
+  set sdc_view $views_dir/$design_top.$view_mode.sdc
+  write_sdc -no_timestamp -digits 4 $sdc_view
+  puts "views: $view_mode constraints written,\
+    worst setup [format %.3f [sta::worst_slack -max]] ps, hold [format %.3f [sta::worst_slack -min]] ps"
+} elseif {$view_step eq "model"} {
+  read_corner_libs $view_corner
   read_db $build_dir/final/$design_top.odb
   set ::clock_tree_built 1
   read_sdc $views_dir/$design_top.func.model.sdc
   source $rc_script
-
-  # parasitics
-  set spef_file $views_dir/${design_top}_$view_corner.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef_file
-  read_spef $spef_file
+  read_spef $views_dir/${design_top}_$view_corner.spef
 
   # A driver without parasitics may only be a dangling output.
   sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
@@ -134,4 +159,6 @@ if {$view_corner eq ""} {
     error "views: [llength $untimed] ports of the $view_corner model without arcs to clk: [lrange $untimed 0 9]"
   }
   puts "views: $view_corner model with [dict size $timed] ports timed to clk"
+} else {
+  error "views: unknown step $view_step"
 }
