@@ -13,12 +13,7 @@ Clocks
 
 ``clk`` enters at the south end of the west pin band, just above the south
 row of calendar macros, which fill the corner itself. This is the block's
-nearest pin position to the chip's clock unit at the southwest. The
-block's tree has an insertion delay of 350 ps to the ``clk`` registers and
-420 ps to the ``clk_ctrl`` registers, with 80 ps of skew. The port budgets
-are counted from the mean clock arrival at the port registers, so the chip
-balances its registers on each interface against those delays. The
-AXI4-Lite master is timed against ``clk_ctrl`` at 420 ps.
+nearest pin position to the chip's clock unit at the southwest.
 
 ``clk_ctrl`` is divided by two inside the block, and ``ctrl_clk_sync`` sets
 its phase. The clock unit drives ``ctrl_clk_sync`` high for the ``clk`` cycle
@@ -29,13 +24,54 @@ its ``clk_ctrl`` rises on the next ``clk`` edge, together with the chip's next
 reset ends. It has the descriptor budget of 500 ps and sits on the west edge
 next to ``clk``.
 
+Insertion delay
+---------------
+
+The tables give the insertion delay of the block's tree on the final layout
+of run r08, over the sinks of the clock tree check and with the sign-off
+parasitics of each corner. Insertion delay is the late arrival at every
+register and SRAM clock pin, counted from the ``clk`` port, so it includes
+the 5% late derate of the constraints and the nominal delay is about 5%
+lower. Skew is the spread of those arrivals. In shift mode ``clk_ctrl`` is
+not created, and the control registers take ``clk`` through the clock mux,
+so they count under ``clk``.
+
+.. table:: Functional mode, run r08
+
+   ======  ============  ========  =========  ========  =========
+   Corner  Clock         Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
+   ======  ============  ========  =========  ========  =========
+   SS      ``clk``       268.3     312.6      328.6     60.2
+   SS      ``clk_ctrl``  347.5     349.7      351.6     4.1
+   TT      ``clk``       204.0     239.8      251.7     47.7
+   TT      ``clk_ctrl``  248.3     250.4      252.5     4.1
+   FF      ``clk``       167.8     199.7      210.7     42.9
+   FF      ``clk_ctrl``  192.4     194.6      196.8     4.4
+   ======  ============  ========  =========  ========  =========
+
+.. table:: Shift mode, run r08
+
+   ======  ============  ========  =========  ========  =========
+   Corner  Clock         Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
+   ======  ============  ========  =========  ========  =========
+   SS      ``clk``       268.3     312.2      328.6     60.2
+   TT      ``clk``       204.0     239.0      251.7     47.7
+   FF      ``clk``       167.8     198.7      210.7     42.9
+   ======  ============  ========  =========  ========  =========
+
+The port budgets are counted from the clock arrival at the register nearest
+the mean of each tree, so the chip should balance the registers on its side
+of each interface against the mean. That holds for the AXI4-Lite master too,
+which is balanced against the ``clk_ctrl`` mean.
+
 Resets
 ======
 
 ``rst_n`` resets the core and ``ctrl_rst_n`` the control domain. Both are
 active low and may be asserted and released asynchronously, since each goes
 through a synchronizer on ``clk``. Each must stay low for at least four
-``clk`` cycles. Neither stops the control clock.
+``clk`` cycles with ``clk`` running, because every reset inside is
+synchronous. Neither stops the control clock.
 
 The MAC cluster's receive side must be reset with ``rst_n``. A core reset can
 cut a frame that has partly left on ``pkt_out``, and the MAC must drop that
@@ -66,9 +102,9 @@ Pins
    * - east
      - ``cfg_*``
 
-The exact order and position of every pin is in the pin order file, which
-the flow writes under ``build/`` with the other views. Neighboring blocks
-should follow that order to keep the 512-bit buses straight.
+The exact order and position of every pin is in the pin table and the pin
+script among the views below. Neighboring blocks should follow that order to
+keep the 512-bit buses straight.
 
 Budgets
 =======
@@ -104,48 +140,158 @@ Budgets
 
 The share applies to inputs and outputs alike, with a minimum delay of zero.
 Every input is taken as driven by a ``BUFx4_ASAP7_75t_L`` and every output as
-loaded with 10 fF. In shift mode (``clk`` at 100 MHz, ``test_mode`` and
-``scan_en`` high) every port has 5,000 ps. The 16 scan chains invert at each
-flop, and the scan-inserted netlist gives the order and length of each
-chain.
+loaded with 10 fF.
+
+Scan
+====
+
+The block has full scan in 16 chains, stitched by location after global
+placement. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``, and each pair
+sits side by side on the south edge, ``scan_in`` on M5 and ``scan_out`` on
+M7, just west of the ``pkt_out`` pins. Every flop is an SDFH, which has only
+a QN output, so the data inverts at each flop. A chain of odd length
+therefore delivers its data inverted at ``scan_out``. The netlist view gives
+the order of the flops in each chain.
+
+.. table:: Chain lengths, scan shift check of run r08
+
+   ===========  =====  =====================
+   Chains       Flops  Data at ``scan_out``
+   ===========  =====  =====================
+   0            1,138  as shifted in
+   1 to 7       1,139  inverted
+   8            1,140  as shifted in
+   9 to 15      1,139  inverted
+   ===========  =====  =====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Mode
+     - ``clk``
+     - ``test_mode``
+     - ``scan_en``
+   * - functional
+     - 800 MHz
+     - 0
+     - 0
+   * - shift, while shifting
+     - 100 MHz
+     - 1
+     - 1
+   * - shift, capture cycle
+     - 100 MHz
+     - 1
+     - 0
+
+``test_mode`` stays high for the whole test, so the clock mux passes ``clk``
+to the control registers and every flop shifts on one clock without a lockup
+latch. While ``scan_en`` is high every clock gate is open, those of the SRAMs
+included. In shift mode every port has 5,000 ps outside the block, half a
+shift cycle, and both the shift paths and the capture paths are timed at
+10 ns.
 
 Power
 =====
 
-The block's grid uses M8 and M9, and its signals stay on M1 to M7. Static IR
-drop is held within 2% on each rail inside the block, and the drop in the chip's grid adds to that.
+The block's grid is a mesh of M8 straps (horizontal) and M9 straps
+(vertical), joined to the M1 and M2 rails through straps on M5 and M6.
+Signals stay on M1 to M7. The chip must feed each net at the 15 points
+below, which lie on the block's M9 straps, each over a crossing with an M8
+strap of the same net. They form a grid of 48.6 um pitch in both directions.
+Positions are the centres of the points from the block's origin, the lower
+left corner of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Net
+     - x (um)
+     - y (um)
+   * - VDD
+     - 22.36, 70.96, 119.56, 168.16, 216.76
+     - 38.56, 87.16, 135.76
+   * - VSS
+     - 24.96, 73.56, 122.16, 170.76, 219.36
+     - 41.16, 89.76, 138.36
+
+The block's own share of the static IR drop is limited to 2% of 0.7 V
+(14 mV) on each rail, taken with ideal supplies at these points, at the
+power of the testbench's workload run and with each SRAM taken as 2 mW. The
+drop in the chip's grid and bumps comes on top of it.
+
+.. table:: Static IR drop inside the block, run r08
+
+   ====  ========  =========
+   Rail  Drop (%)  Drop (mV)
+   ====  ========  =========
+   VDD   3.91      27.3
+   VSS   4.13      28.9
+   ====  ========  =========
+
+Neither rail meets the limit in run r08. On both rails the worst drop lies
+over the north row of calendar macros, above the last row of feed points.
 
 Views
 =====
 
-``make views`` builds the hand-off views under ``build/views/`` from the final layout, in about 30 seconds.
+``make views`` builds the hand-off views under ``build/views/`` from the
+final layout and reads each one back as a receiver would. It fails on any
+view that does not read cleanly.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 16 46 38
 
    * - View
-     - Contents
+     - How it is made
+     - How it is read back
    * - GDS
-     - Final layout. fakeram_256x64 has no layout in the kit, so it stays an
-       abstract with its LEF pins
+     - Final routing merged with the kit's cell layouts by KLayout. The
+       fakeram_256x64 cell is empty, because the kit has no layout for it
+     - By KLayout, which must find a single top cell ``tahoua_rpe`` whose
+       box is the die at the origin, and layout in every placed cell but the
+       SRAM
    * - LEF
-     - Abstract with pins, obstructions and supply pins
-   * - Liberty
-     - One timing model per corner (SS, TT and FF), each written in a
-       session of its own from the functional SDC without its driving cell,
-       with parasitics extracted in that session
-   * - netlist
-     - Scan-inserted, final netlist
-   * - SPEF
-     - Extracted parasitics of the final routing, one file per corner
-   * - SDC
-     - One constraint file per mode, ``func`` and ``shift``. Both source
-       the port budget helper of the sign-off command (``at_mean_arrival``),
-       so the receiver needs that file or must replace the port delays
-   * - pin order
-     - Side, layer and position of every pin, as a table and as the
+     - Abstract of the final layout by the router, with pins, obstructions
+       and supply pins
+     - With the technology LEF and the SRAM LEF, as a BLOCK of the die size
+       with both supply pins, obstructions and the pins of the pin table
+   * - pin table, pin script
+     - Side, layer and position of every pin from the final layout, and the
        floorplan's own pin script
+     - Every pin on a shape of its own pin and layer in the LEF
+   * - netlist
+     - Final scan-inserted netlist
+     - Linked by the timer with the kit's LEF and slow Liberty, with the
+       ports of the pin table
+   * - SPEF
+     - Parasitics extracted from the final routing, one file per corner
+       (SS, TT, FF), each with that corner's Liberty loaded
+     - On the netlist by the timer, with every loaded net annotated
+   * - SDC
+     - One file per mode, ``func`` and ``shift``, written by the timer from
+       the mode's constraints on the final layout with the SS parasitics
+     - Timed on the netlist with the SS SPEF. Worst setup and hold slack
+       must agree within 1 ps with those of the mode's constraints, and
+       check_setup must report the same
+   * - model SDC
+     - The ``func`` view without its driving cells
+     - As the ``func`` view
+   * - Liberty
+     - One timing model per corner, written by the timer from the model SDC
+       with that corner's SPEF view
+     - With the LEF, as the only cell of a host design whose ports must be
+       timed to ``clk``
+
+Every port delay in the SDC views is a plain number and nothing is sourced.
+Each delay is given against the clock pin of the internal register nearest
+the mean of its tree (``-reference_pin``), so the SDC views need the netlist
+and cannot be used with the Liberty model alone. The model SDC drops the
+driving cells because the timing model would otherwise count the clock
+port's driver into every arc.
 
 Every port path ends at a register next to its pin, so no SRAM arc appears in
 the Liberty models, and the typical-only SRAM model does not affect them.
