@@ -196,7 +196,7 @@ puts ""
 # insertion delay and skew
 # Skew is the spread of the late arrivals, so the gap between the early and
 # late derates does not count as skew.
-puts [format "%-9s %6s %9s %9s %9s %7s %7s  %s" clock sinks "min ps" "max ps" "skew ps" limit skew result]
+puts [format "%-9s %6s %9s %9s %9s %9s %7s %7s  %s" clock sinks "min ps" "mean ps" "max ps" "skew ps" limit skew result]
 foreach clock [lsort [dict keys $sinks]] {
   if {![dict exists $latency_limits $clock]} {
     lappend failures "clock $clock has no insertion delay limit"
@@ -207,6 +207,11 @@ foreach clock [lsort [dict keys $sinks]] {
   lassign [lindex $ordered 0] earliest_pin earliest
   lassign [lindex $ordered end] latest_pin latest
   set skew [expr {$latest - $earliest}]
+  set total 0.0
+  foreach sink $ordered {
+    set total [expr {$total + [lindex $sink 1]}]
+  }
+  set mean [expr {$total / [llength $ordered]}]
   set result pass
   if {$latest > $limit} {
     set result FAIL
@@ -216,7 +221,7 @@ foreach clock [lsort [dict keys $sinks]] {
     set result FAIL
     lappend failures [format "%s skew %.1f ps, from %s to %s, over %s ps" $clock $skew $earliest_pin $latest_pin $skew_limit]
   }
-  puts [format "%-9s %6d %9.1f %9.1f %9.1f %7s %7s  %s" $clock [llength $ordered] $earliest $latest $skew \
+  puts [format "%-9s %6d %9.1f %9.1f %9.1f %9.1f %7s %7s  %s" $clock [llength $ordered] $earliest $mean $latest $skew \
     $limit $skew_limit $result]
 }
 foreach clock [all_clocks] {
