@@ -68,7 +68,12 @@
       "+test=resets",
       "+test=phase",
       "+test=regs",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=drain_jump",
+      "+test=drain_edge",
+      "+test=drain_width",
+      "+test=drain_horizon",
+      "+test=drain_lag"
     ]
   },
   "spec": "doc/specification.rst",
