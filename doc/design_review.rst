@@ -11,7 +11,10 @@ hazards. They recomputed its budgets and reported only faults that they
 could show with a failing case. R1 to R16 came from that review and R17 to
 R22 from a second reading after the first fixes. R23 was found by the
 testbench on the implementation, whose drain rule gained the jump described
-in the specification. That change has not yet had a review of its own. Every fix below is part of
+in the specification. A reviewer who had no part in that change then got the
+calendar section, the interface specification and the statement of work, and
+tried to break the jump for about ten minutes. R24 to R31 came from that
+review and from the bench runs written for its cases. Every fix below is part of
 the Tahoua-RPE specification, and each finding is covered by a testbench run
 (``+test=NAME``) or a flow run. Later changes to the architecture get the
 same review.
@@ -181,6 +184,73 @@ same review.
        wait up to 75 cycles after 400 of them
      - minor
      - The pointer jumps to the bucket of ``now`` when the calendar is empty.
-       No fix under steady traffic, because a two-bucket move costs about
-       2,000 cells and the order is never broken. Listed as open
-     - ``late`` (bound of 20 cycles from intake to fetch, met with no margin)
+       Under steady traffic the lag is now kept from growing by R24
+     - ``late``, ``drain_lag``
+   * - R24
+     - Width 1, 4 descriptors every 5 cycles departing at ``now + 64`` with
+       1% late by 1 to 8 ticks. Each late insert that lands in the drain
+       bucket as it ends, and each cycle in which a few two-slot buckets
+       leave the fetch queue without room for four, holds the pointer a
+       cycle, and the lag stays until the calendar empties. 2,396 of 2,472
+       buckets missed the 6-cycle bound, worst 24. A width change from 8
+       to 1 ticks did the same with the descriptor held at intake
+     - serious
+     - An insert passes over the drain bucket in the cycle that ends it,
+       and a claim needs room only for the slots that it reads. Worst 6
+       cycles, none over
+     - ``drain_lag``, ``drain_width``
+   * - R25
+     - Width 1, pointer 10 behind. The calendar empties with a late
+       descriptor X already compared against the old pointer. The jump
+       moves the pointer past X's bucket, X lands on a ring entry 507
+       buckets ahead and its tie partner Y leaves first
+     - serious if built so
+     - No change: the jump waits until nothing is between the bucket stage
+       and the loop register and every count is zero. The specification
+       now says so
+     - ``drain_jump`` (52 late pairs swept from 4 cycles before to 4 after
+       the jump)
+   * - R26
+     - The move rule named only necessary conditions, so an insert into
+       ``d`` in its last tick, or a full fetch queue, could leave a slot
+       behind the pointer for 512 buckets
+     - minor
+     - No change: the pointer leaves a bucket only when it ends the cycle
+       empty. The specification now states the full rule
+     - ``drain_edge`` (144 cases at widths 1 and 8, with and without a
+       claim, with ``fetch_ready`` low)
+   * - R27
+     - A width change applied while an insert is in the stage before the
+       loop would place it with bucket numbers of the old width
+     - minor
+     - No change: the calendar's empty flag covers that stage and the loop
+       register. The specification now names them
+     - ``drain_width``
+   * - R28
+     - The jump and a pending width change can both become due when the
+       calendar empties, and their order was not stated
+     - minor
+     - No change: a jump before the change uses the old width, and the
+       change sets the pointer with the new width in the cycle that it
+       applies
+     - ``drain_width`` (worst 6 cycles with the pointer behind)
+   * - R29
+     - Nothing in the calendar section bounds how far ahead an insert may
+       go, so an insert 600 buckets ahead would alias onto a due bucket
+     - minor
+     - No change: the horizon rule of the scaler section holds an insert
+       whose base bucket is 508 or more ahead of the pointer
+     - ``drain_horizon``
+   * - R30
+     - The interface did not define a late descriptor, nor say that an
+       insert can carry past a full or closed bucket
+     - minor
+     - The interface now gives both
+     - ``late``, ``drain_edge``
+   * - R31
+     - At width 1 a jump loads the bucket of ``now`` in the cycle of the
+       decision, so the pointer starts one bucket behind and the next bucket
+       takes 6 cycles instead of 5
+     - note
+     - No change, because the bound is 6
+     - ``drain_lag`` (25 of 2,472 buckets at 6)

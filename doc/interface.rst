@@ -242,8 +242,11 @@ What the ports guarantee
 Fetch requests follow the calendar rules of the Tahoua-RPE specification,
 section Calendar. In particular two descriptors with equal departure are
 fetched in arrival order, a descriptor is never fetched before its bucket is
-due, and a late descriptor is counted and placed in its own bucket, or in the
-drain pointer's bucket when its own is behind the pointer. Frames are edited
+due, and a late descriptor (departure earlier than ``now`` at the scaler's
+bucket stage) is counted and placed in its own bucket, or in the drain
+pointer's bucket when its own is behind the pointer. Any insert carries on to
+the first of the next four buckets when its bucket is full or closed, or is
+the drain pointer's bucket in the cycle that ends it. Frames are edited
 as given in the edit decision of the same specification, section Rewriter.
 
 .. list-table::
@@ -260,6 +263,12 @@ as given in the edit decision of the same specification, section Rewriter.
      - 4 of each every 5 cycles, sustained
    * - Beats
      - 1 a cycle, sustained
+
+Without contention means that ``fetch_ready`` has stayed high since the
+calendar was last empty, and for the beat figure that ``pkt_out_tready`` has
+stayed high. A spell of ``fetch_ready`` low can leave the drain pointer a few buckets
+behind ``now``, and the first bound then grows by that lag until the calendar
+empties and the pointer jumps to ``now``.
 
 Registers
 =========

@@ -111,22 +111,25 @@ Each of the 512 buckets keeps a 3-bit count (0 to 4) and two closed bits,
 ``closed`` and ``closed_behind``, in flops. The slots themselves live in the
 SRAMs. The drain pointer ``d`` is the oldest bucket that can still hold
 slots. Bucket ``d`` is due once ``now >= d << bucket_log2``. While it is due
-the loop claims it whenever it holds slots and the fetch queue has room. A
-claim reads all ``count`` slots and sets the count to zero. The pointer moves
-to ``d + 1`` only when ``now >= (d + 1) << bucket_log2`` and the last claim
-of ``d`` saw no insert into ``d``. So the pointer never passes ``now``, and
-the current bucket keeps being claimed while late descriptors arrive in it.
-Both closed bits of a bucket clear when the drain pointer leaves it.
+the loop claims it whenever it holds slots and the fetch queue has room for
+them. A claim reads all ``count`` slots and sets the count to zero. The
+pointer moves to ``d + 1`` once ``now`` reaches ``(d + 1) << bucket_log2``
+and ``d`` is empty, because it was claimed or held no slot. So the pointer
+never passes ``now``. Both closed
+bits of a bucket clear when the drain pointer leaves it.
 
 The move is decided a cycle early, so the pointer already reads ``d + 1`` in
 the cycle in which ``now`` first equals ``(d + 1) << bucket_log2``, and a
-newly due bucket is claimed in that cycle. The pointer moves by at most one
-bucket a cycle, so at a width of one tick any cycle spent on a late insert
-into ``d`` leaves it behind ``now`` for good. To recover, when the calendar
-holds no slot, no insert is waiting and the pointer lags, it jumps to the
-bucket of ``now``, as on a width change (R23). Under steady traffic at a
-width of one tick the lag can still grow until the calendar empties, which
-delays descriptors that are late by a few ticks but never reorders them.
+newly due bucket is claimed in that cycle. An insert whose base bucket is
+``d`` in that deciding cycle, or in any cycle while the pointer lags, passes
+over ``d`` and goes to the next bucket with room (R24). An insert there would
+keep ``d`` for one more claim, and since the pointer moves by at most one
+bucket a cycle, a width of one tick would then leave it behind ``now`` for as
+long as the calendar holds a slot. Only a fetch queue without room for the
+slots of ``d`` can now hold the pointer back. To recover from that, when the
+calendar holds no slot, no insert is waiting anywhere between the bucket
+stage and the loop register and the pointer lags, it jumps to the bucket of
+``now``, as on a width change (R23).
 
 Note that a descriptor can be fetched up to ``2**bucket_log2 - 1`` ticks
 before its departure, because its whole bucket becomes due at the bucket's
@@ -152,7 +155,9 @@ overtook on their way in (R1). It targets the drain pointer and not the
 bucket of ``now``, because the pointer can lag far behind ``now`` under fetch
 backpressure (R12).
 
-Every bucket that an insert passes over is marked ``closed``. An insert that
+Every bucket that an insert passes over is marked ``closed``, the drain
+bucket of R24 included, so no later insert lands in it ahead of the one that
+passed. An insert that
 is not redirected treats ``closed`` as full, so a later descriptor with the
 same departure can never land ahead of one that was carried (R2).
 ``closed_behind`` is set on a passed bucket only when the insert's own bucket
@@ -208,10 +213,14 @@ overflows.
 Claims and the fetch queue
 --------------------------
 
-A claim is issued only when the eight-entry fetch queue has room for four
-slots, whatever the bucket holds, counting the slots still on their way from
-the SRAMs. This keeps the room test off the count read. Slots leave the
-queue one a cycle in slot order, which is insert order within a bucket.
+A claim is issued only when the eight-entry fetch queue has room for the
+slots that it reads, counting the slots still on their way from the SRAMs.
+The queue registers one room flag for each claim size from one to four, and
+the loop picks the flag for the count of the drain bucket. With a single
+room-for-four test, a few two-slot buckets under sustained traffic held the
+pointer for a cycle each, and each such cycle stayed as a lag of one bucket
+(R24). Slots leave the queue one a cycle in slot order, which is insert order
+within a bucket.
 From a bucket becoming due to its first fetch request takes five cycles:
 claim, SRAM read, read data register, queue and output register. The bound
 is six.
@@ -219,8 +228,8 @@ is six.
 Width change
 ------------
 
-A new ``bucket_log2`` is applied only when the scaler is empty and every
-count is zero (R11). Intake is held from the commit until then. In the cycle
+A new ``bucket_log2`` is applied only when the scaler, the stage before the
+loop and the loop register are empty and every count is zero (R11). Intake is held from the commit until then. In the cycle
 it is applied the drain pointer becomes ``now >> bucket_log2`` with the new
 width, and the hold drops. A commit that leaves the width as it is holds
 nothing, so a change of a base or a scale never stops intake.
@@ -428,9 +437,18 @@ one word, an insert is a plain write. A two-slot word would have needed a
 read-modify-write, since the macro has no write mask. No access
 gains a cycle. The Tahoua-RPE rebank note gives the details.
 
-The macro reads X when ``ce_in`` is low, and its output is valid only in the
-cycle after the access, so read data is always captured then by an ungated
-register. Each macro input asks 50 ps of setup and 50 ps of hold. The
+Each macro's clock runs through a clock gate of its own in the wrapper,
+enabled by ``ce``. The macro's clock pin takes 1.345 pJ on each edge whether
+or not it is accessed, about 2.2 mW at 800 MHz, while the workload enables
+each macro in about one cycle in ten. The gates cut the Liberty power of the
+twelve macros from 27.6 mW to 5.3 mW, and the workload's power from 78.8 mW
+to 55.8 mW with the 2 mW that sign-off adds to each macro (run r10). While
+``scan_en`` is high the gates are open.
+
+The macro model reads X when ``ce_in`` is low at a clock edge, and behind its
+gate it holds its last output instead. Its output is valid only in the cycle
+after the access either way, so read data is always captured then by an
+ungated register. Each macro input asks 50 ps of setup and 50 ps of hold. The
 macro's Liberty view is typical only and is derated by 10% at sign-off, so slack on SRAM paths is an estimate.
 
 Floorplan
