@@ -80,11 +80,15 @@ set port_slot_margin 1.0
 set pin_order_file $build_dir/floorplan/tahoua_rpe.pins.tcl
 
 # power grid
+# The chip's bumps sit at 48.6 um pitch, VDD at 4.0 um and VSS at 6.6 um past a
+# multiple of 5.4 um from the core's corner, so the M9 straps (5.4 um) and the M8
+# straps (16.2 um) are centred on them. M6 runs the same way as M8 and climbs to
+# M9 in stacks through M8, so its pairs sit in the 8.8 um gaps between M8 pairs.
 set rail_width 0.018
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
-set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-set mesh_m8 {-width 1.6 -spacing 1.0 -pitch 16.2 -offset 4.0}
-set mesh_m9 {-width 1.6 -spacing 1.0 -pitch 16.2 -offset 4.0}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.2}
+set mesh_m8 {-width 1.6 -spacing 1.0 -pitch 16.2 -offset 3.2}
+set mesh_m9 {-width 1.6 -spacing 1.0 -pitch 5.4 -offset 3.2}
 set cut_pitch_upper 0.114
 set cut_pitch_stack {0.34 0.08}
 set stack_columns 2
