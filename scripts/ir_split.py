@@ -745,29 +745,41 @@ def adjacency(network):
 
 
 def climb(network, volts, start_node, sources, sign, links):
-    """Nodes and edges from a pin to a feed point, each step to the neighbour nearest the supply.
+    """Nodes and edges from a pin to a feed point, each step along the edge that brings the
+    most current into the node, so the walk follows the supply current back to its source.
 
     Terminal voltages come rounded to 1 uV, so a rail can show a flat stretch or a dip of
-    that size. The walk therefore takes the best node not yet visited and accepts a step
-    back of up to ROUNDING_VOLTS.
+    that size. The walk therefore accepts a step back of up to ROUNDING_VOLTS, and where it
+    runs into a dead end it backs up to the last node with another way on.
     """
     start, others, edges = links
+    conductance = 1.0 / network["ohm"]
     is_source = np.zeros(len(volts), dtype=bool)
     is_source[sources] = True
     visited = {start_node}
     path, steps = [start_node], []
-    node = start_node
-    while not is_source[node]:
-        neighbours = others[start[node]:start[node + 1]]
-        score = np.array([-np.inf if n in visited else sign * volts[n] for n in neighbours])
-        best = int(np.argmax(score))
-        if sign * (volts[neighbours[best]] - volts[node]) < -ROUNDING_VOLTS or len(path) > 100000:
-            raise InputError(f"{network['net']}: the path stalls at "
-                             f"{describe_node(network['keys'][node], network['names'])}")
+    while not is_source[path[-1]]:
+        node = path[-1]
+        around = slice(start[node], start[node + 1])
+        neighbours = others[around]
+        inflow = conductance[edges[around]] * sign * (volts[neighbours] - volts[node])
+        rise = sign * (volts[neighbours] - volts[node])
+        choices = [k for k in np.argsort(-inflow)
+                   if neighbours[k] not in visited and rise[k] >= -ROUNDING_VOLTS]
+        if len(visited) > 200000:
+            raise InputError(f"{network['net']}: the path finds no feed point from "
+                             f"{describe_node(network['keys'][start_node], network['names'])}")
+        if not choices:
+            if len(path) == 1:
+                raise InputError(f"{network['net']}: the path stalls at "
+                                 f"{describe_node(network['keys'][node], network['names'])}")
+            path.pop()
+            steps.pop()
+            continue
+        best = int(choices[0])
+        visited.add(int(neighbours[best]))
         steps.append(edges[start[node] + best])
-        node = neighbours[best]
-        visited.add(node)
-        path.append(node)
+        path.append(int(neighbours[best]))
     return path, steps
 
 
