@@ -211,7 +211,7 @@ ci:
 signoff: all
 	failed=0; \
 	signoff run $(SIGNOFF_CONFIG) || failed=1; \
-	for check in check-memories check-floorplan check-xprop check-scan check-clock-tree; do \
+	for check in check-memories check-floorplan check-xprop check-scan check-clock-tree sim-random-start; do \
 	  $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
 	tclsh scripts/cell_report.tcl --max-slvt-percent 32 $(BUILD)/final/$(TOP).v | grep -E 'SLVT' || failed=1; \

@@ -14,7 +14,10 @@ testbench on the implementation, whose drain rule gained the jump described
 in the specification. A reviewer who had no part in that change then got the
 calendar section, the interface specification and the statement of work, and
 tried to break the jump for about ten minutes. R24 to R31 came from that
-review and from the bench runs written for its cases. Every fix below is part of
+review and from the bench runs written for its cases. A second reviewer then
+read the calendar, memories, clocks and test sections with the interface and
+the statement of work, and tried for about ten minutes to break R24 and the
+SRAM clock gates added for power, which gave R32 to R36. Every fix below is part of
 the Tahoua-RPE specification, and each finding is covered by a testbench run
 (``+test=NAME``) or a flow run. Later changes to the architecture get the
 same review.
@@ -254,3 +257,47 @@ same review.
      - note
      - No change, because the bound is 6
      - ``drain_lag`` (25 of 2,472 buckets at 6)
+   * - R32
+     - Width 1, fetch_ready high, buckets 100 to 102 with three slots each
+       while later traffic keeps the calendar from emptying. The claim of
+       102 waits two cycles for queue room, and that lag stays, so a single
+       slot due 100 cycles later takes about 9 cycles
+     - minor
+     - No change. The burst asks more of the fetch port than one slot a
+       cycle, which the interface now counts as contention until the
+       calendar empties. A move across empty buckets while the pointer lags
+       would end the lag sooner and is listed as open
+     - ``drain_lag`` covers the contention-free case only
+   * - R33
+     - The interface said that any insert carries past a closed bucket,
+       while the specification lets a redirected insert use a bucket that
+       is only ``closed``, and the interface left out R24 while the pointer
+       lags
+     - serious in a testbench written from the interface
+     - The interface now refers to the specification's rule and names the
+       lag case
+     - ``late``, ``drain_edge``
+   * - R34
+     - The room flags' timing, the order of R24's closed-bit set against
+       the clear when the pointer leaves, and a stall caused by R24 were not
+       stated
+     - minor
+     - No change in the RTL, which counts the claim and pop of the cycle
+       before, lets the clear win and counts an R24 stall. The
+       specification now says so
+     - ``drain_edge``, ``queue_room`` and ``buffer_room`` assertions in every
+       bench run
+   * - R35
+     - With ``scan_en`` opening the SRAM clock gates, the macros take random
+       accesses on every shift edge and lose their contents
+     - note
+     - No change, because the macros' free-running clock did the same. The
+       specification now says that the SRAMs must be written again after a
+       scan shift
+     - Scan shift check (chains only)
+   * - R36
+     - The SRAM clock gates were justified with one enable in ten cycles,
+       half the rate at the sustained peak
+     - note
+     - The specification gives both rates next to the power figure
+     - Sign-off power on the workload run

@@ -244,9 +244,11 @@ section Calendar. In particular two descriptors with equal departure are
 fetched in arrival order, a descriptor is never fetched before its bucket is
 due, and a late descriptor (departure earlier than ``now`` at the scaler's
 bucket stage) is counted and placed in its own bucket, or in the drain
-pointer's bucket when its own is behind the pointer. Any insert carries on to
-the first of the next four buckets when its bucket is full or closed, or is
-the drain pointer's bucket in the cycle that ends it. Frames are edited
+pointer's bucket when its own is behind the pointer. An insert carries on to
+one of the next four buckets when its base bucket is full, or closed to it,
+and when its base is the drain pointer's bucket in the cycle that ends that
+bucket or while the pointer lags (Tahoua-RPE specification, section
+Calendar, Inserts, carry and redirect). Frames are edited
 as given in the edit decision of the same specification, section Rewriter.
 
 .. list-table::
@@ -264,11 +266,13 @@ as given in the edit decision of the same specification, section Rewriter.
    * - Beats
      - 1 a cycle, sustained
 
-Without contention means that ``fetch_ready`` has stayed high since the
-calendar was last empty, and for the beat figure that ``pkt_out_tready`` has
-stayed high. A spell of ``fetch_ready`` low can leave the drain pointer a few buckets
-behind ``now``, and the first bound then grows by that lag until the calendar
-empties and the pointer jumps to ``now``.
+Without contention means that since the calendar was last empty
+``fetch_ready`` has stayed high and no more slots have come due than the
+fetch port sends, one a cycle. For the beat figure it means that
+``pkt_out_tready`` has stayed high. A spell of ``fetch_ready`` low, or a burst
+of buckets that hold more slots than that, can leave the drain pointer some
+buckets behind ``now`` at a width of one tick. The first bound then grows by
+that lag until the calendar empties and the pointer jumps to ``now``.
 
 Registers
 =========

@@ -157,7 +157,8 @@ backpressure (R12).
 
 Every bucket that an insert passes over is marked ``closed``, the drain
 bucket of R24 included, so no later insert lands in it ahead of the one that
-passed. An insert that
+passed. When the pointer leaves a bucket in the same cycle, the clear wins,
+so the ring entry starts its next turn open. An insert that
 is not redirected treats ``closed`` as full, so a later descriptor with the
 same departure can never land ahead of one that was carried (R2).
 ``closed_behind`` is set on a passed bucket only when the insert's own bucket
@@ -174,8 +175,9 @@ At ``now = 8k`` the claim empties ``k``, but B still treats ``k`` as full and
 follows A into ``k + 1``. A late descriptor L arriving now is redirected to
 ``k``, finds ``closed_behind`` clear and goes into slot 0 of ``k``.
 
-If all five buckets are full or closed, the insert stays in the loop register,
-intake stalls and the stall counter counts the cycle. An insert into the
+If none of the five buckets can take the insert (full, closed to it, or the
+drain bucket passed over by R24), the insert stays in the loop register,
+changes no closed bit, intake stalls and the stall counter counts the cycle. An insert into the
 bucket that is claimed in the same cycle sees a count of zero and takes slot
 0, so the claim and the insert never share a slot. The loop takes one insert
 and one claim a cycle, and two inserts into one bucket on consecutive
@@ -215,8 +217,10 @@ Claims and the fetch queue
 
 A claim is issued only when the eight-entry fetch queue has room for the
 slots that it reads, counting the slots still on their way from the SRAMs.
-The queue registers one room flag for each claim size from one to four, and
-the loop picks the flag for the count of the drain bucket. With a single
+The queue registers one room flag for each claim size from one to four,
+computed from the slots outstanding after the claim and the pop of the cycle
+before, and the loop picks the flag for the count of the drain bucket. The
+RTL asserts that the queue never overflows. With a single
 room-for-four test, a few two-slot buckets under sustained traffic held the
 pointer for a cycle each, and each such cycle stayed as a lag of one bucket
 (R24). Slots leave the queue one a cycle in slot order, which is insert order
@@ -438,18 +442,26 @@ read-modify-write, since the macro has no write mask. No access
 gains a cycle. The Tahoua-RPE rebank note gives the details.
 
 Each macro's clock runs through a clock gate of its own in the wrapper,
-enabled by ``ce``. The macro's clock pin takes 1.345 pJ on each edge whether
-or not it is accessed, about 2.2 mW at 800 MHz, while the workload enables
-each macro in about one cycle in ten. The gates cut the Liberty power of the
-twelve macros from 27.6 mW to 5.3 mW, and the workload's power from 78.8 mW
-to 55.8 mW with the 2 mW that sign-off adds to each macro (run r10). While
-``scan_en`` is high the gates are open.
+enabled by ``ce``, which also drives the macro's ``ce_in``. The macro's clock
+pin takes 1.345 pJ on each edge whether or not it is accessed, about 2.2 mW
+at 800 MHz. The workload run enables each macro in 10.3% of its cycles (one
+cycle in five at the sustained peak), so the gates cut the Liberty power of
+the twelve macros from 27.6 mW to 5.3 mW, and the workload's power from
+78.8 mW to 55.8 mW with the 2 mW that sign-off adds to each macro (run r10).
 
 The macro model reads X when ``ce_in`` is low at a clock edge, and behind its
 gate it holds its last output instead. Its output is valid only in the cycle
 after the access either way, so read data is always captured then by an
 ungated register. Each macro input asks 50 ps of setup and 50 ps of hold. The
-macro's Liberty view is typical only and is derated by 10% at sign-off, so slack on SRAM paths is an estimate.
+macro's Liberty view is typical only and is derated by 10% at sign-off, so
+slack on SRAM paths is an estimate.
+
+While ``scan_en`` is high the gates are open, as they are for every other
+clock gate, so the macros are clocked on every shift edge with whatever the
+scan flops drive on ``ce``, ``we``, address and data. The SRAM contents, the
+flow table included, are therefore lost after a scan shift and must be
+written again, and a capture that follows a shift reads unknown data from
+the macros. The same held before the gates, when the macros' clock ran free.
 
 Floorplan
 =========
