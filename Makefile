@@ -135,6 +135,13 @@ sim-random-start: $(SIM_DIR)/bench
 	echo "random start: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
+# static drop split of the last sign-off run, along the worst path of each rail
+.PHONY: ir-split
+ir-split:
+	python3 scripts/ir_split.py --signoff $(BUILD)/signoff/$(TOP) --def $(BUILD)/final/$(TOP).def \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	  --out $(BUILD)/signoff/ir_split.txt
+
 # equivalence of the placed netlist with the RTL
 PLACED_NETLIST := $(BUILD)/place/$(TOP).v
 PLACED_DEF := $(BUILD)/place/$(TOP).def
