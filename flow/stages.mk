@@ -82,6 +82,12 @@ check-floorplan: $(floorplan_db) $(place_db) scripts/check_floorplan.tcl
 layout-picture: $(place_db) scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 
+# the final layout with its M8 and M9 mesh, for runs/
+.PHONY: mesh-picture
+mesh-picture: $(final_db) scripts/layout_picture.tcl
+	PICTURE_DEF=build/final/tahoua_rpe.def PICTURE_FILE=build/final/tahoua_rpe_mesh.png PICTURE_MESH=1 \
+	  PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+
 # hand-off views
 # The SDC views are written by the timer from the constraints of each mode, so
 # they hold plain numbers and source nothing. The timing views are written from
