@@ -68,12 +68,7 @@
       "+test=resets",
       "+test=phase",
       "+test=regs",
-      "+test=random +seed=1",
-      "+test=drain_jump",
-      "+test=drain_edge",
-      "+test=drain_width",
-      "+test=drain_horizon",
-      "+test=drain_lag"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
