@@ -14,7 +14,8 @@ testbench on the implementation, whose drain rule gained the jump described
 in the specification. A reviewer who had no part in that change then got the
 calendar section, the interface specification and the statement of work, and
 tried to break the jump for about ten minutes. R24 to R31 came from that
-review and from the bench runs written for its cases. A second reviewer then
+review and from the bench cases written for it, which run as parts of
+``late`` because sign-off allows twelve bench runs. A second reviewer then
 read the calendar, memories, clocks and test sections with the interface and
 the statement of work, and tried for about ten minutes to break R24 and the
 SRAM clock gates added for power, which gave R32 to R36. Every fix below is part of
@@ -188,7 +189,7 @@ same review.
      - minor
      - The pointer jumps to the bucket of ``now`` when the calendar is empty.
        Under steady traffic the lag is now kept from growing by R24
-     - ``late``, ``drain_lag``
+     - ``late`` with its ``drain_lag`` part
    * - R24
      - Width 1, 4 descriptors every 5 cycles departing at ``now + 64`` with
        1% late by 1 to 8 ticks. Each late insert that lands in the drain
@@ -201,7 +202,7 @@ same review.
      - An insert passes over the drain bucket in the cycle that ends it,
        and a claim needs room only for the slots that it reads. Worst 6
        cycles, none over
-     - ``drain_lag``, ``drain_width``
+     - ``late``, parts ``drain_lag`` and ``drain_width``
    * - R25
      - Width 1, pointer 10 behind. The calendar empties with a late
        descriptor X already compared against the old pointer. The jump
@@ -211,7 +212,7 @@ same review.
      - No change: the jump waits until nothing is between the bucket stage
        and the loop register and every count is zero. The specification
        now says so
-     - ``drain_jump`` (52 late pairs swept from 4 cycles before to 4 after
+     - ``late``, part ``drain_jump`` (52 late pairs swept from 4 cycles before to 4 after
        the jump)
    * - R26
      - The move rule named only necessary conditions, so an insert into
@@ -220,7 +221,7 @@ same review.
      - minor
      - No change: the pointer leaves a bucket only when it ends the cycle
        empty. The specification now states the full rule
-     - ``drain_edge`` (144 cases at widths 1 and 8, with and without a
+     - ``late``, part ``drain_edge`` (144 cases at widths 1 and 8, with and without a
        claim, with ``fetch_ready`` low)
    * - R27
      - A width change applied while an insert is in the stage before the
@@ -228,7 +229,7 @@ same review.
      - minor
      - No change: the calendar's empty flag covers that stage and the loop
        register. The specification now names them
-     - ``drain_width``
+     - ``late``, part ``drain_width``
    * - R28
      - The jump and a pending width change can both become due when the
        calendar empties, and their order was not stated
@@ -236,27 +237,27 @@ same review.
      - No change: a jump before the change uses the old width, and the
        change sets the pointer with the new width in the cycle that it
        applies
-     - ``drain_width`` (worst 6 cycles with the pointer behind)
+     - ``late``, part ``drain_width`` (worst 6 cycles with the pointer behind)
    * - R29
      - Nothing in the calendar section bounds how far ahead an insert may
        go, so an insert 600 buckets ahead would alias onto a due bucket
      - minor
      - No change: the horizon rule of the scaler section holds an insert
        whose base bucket is 508 or more ahead of the pointer
-     - ``drain_horizon``
+     - ``late``, part ``drain_horizon``
    * - R30
      - The interface did not define a late descriptor, nor say that an
        insert can carry past a full or closed bucket
      - minor
      - The interface now gives both
-     - ``late``, ``drain_edge``
+     - ``late`` with its ``drain_edge`` part
    * - R31
      - At width 1 a jump loads the bucket of ``now`` in the cycle of the
        decision, so the pointer starts one bucket behind and the next bucket
        takes 6 cycles instead of 5
      - note
      - No change, because the bound is 6
-     - ``drain_lag`` (25 of 2,472 buckets at 6)
+     - ``late``, part ``drain_lag`` (25 of 2,472 buckets at 6)
    * - R32
      - Width 1, fetch_ready high, buckets 100 to 102 with three slots each
        while later traffic keeps the calendar from emptying. The claim of
@@ -267,7 +268,7 @@ same review.
        cycle, which the interface now counts as contention until the
        calendar empties. A move across empty buckets while the pointer lags
        would end the lag sooner and is listed as open
-     - ``drain_lag`` covers the contention-free case only
+     - ``late``, part ``drain_lag`` covers the contention-free case only
    * - R33
      - The interface said that any insert carries past a closed bucket,
        while the specification lets a redirected insert use a bucket that
@@ -276,7 +277,7 @@ same review.
      - serious in a testbench written from the interface
      - The interface now refers to the specification's rule and names the
        lag case
-     - ``late``, ``drain_edge``
+     - ``late`` with its ``drain_edge`` part
    * - R34
      - The room flags' timing, the order of R24's closed-bit set against
        the clear when the pointer leaves, and a stall caused by R24 were not
@@ -285,7 +286,7 @@ same review.
      - No change in the RTL, which counts the claim and pop of the cycle
        before, lets the clear win and counts an R24 stall. The
        specification now says so
-     - ``drain_edge``, ``queue_room`` and ``buffer_room`` assertions in every
+     - ``late``, part ``drain_edge``, ``queue_room`` and ``buffer_room`` assertions in every
        bench run
    * - R35
      - With ``scan_en`` opening the SRAM clock gates, the macros take random
