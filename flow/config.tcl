@@ -131,6 +131,9 @@ set clock_select_cell u_clock_reset.u_clock_mux.u_mux
 set clock_unit_offset 1.0
 set hold_margin 10
 set route_hold_margin 10
+# Global-route wires come out a little faster than the extracted ones, so the
+# last slew repair keeps 15% of the limit in hand.
+set route_slew_margin 15
 set hold_delay_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 set shift_sdc_file $project_dir/constraints/shift.sdc
 set port_buffer_cell BUFx3_ASAP7_75t_R

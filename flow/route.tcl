@@ -33,10 +33,17 @@ report_stage "global route"
 
 # repair on global routes
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 # Only ends under the margin are padded here. The tree stage padded every end
 # to a larger one, and doing that again on these wires costs thousands of cells.
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only
+set_dont_use $hold_delay_cells
+# A delay cell that pads a write data bit of both flow table pairs drives a
+# 42 um wire, so slew is repaired again behind the hold padding, and any end
+# that the resizing leaves short is padded once more.
+repair_design -slew_margin $route_slew_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only
 set_dont_use $hold_delay_cells
