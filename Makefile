@@ -215,9 +215,11 @@ ci:
 
 # sign-off: every level from a clean checkout to GDS, then the command and our own checks
 # Every check runs even after one fails, and the target fails at the end.
+SIGNOFF_FLAGS ?=
+
 signoff: all
 	failed=0; \
-	signoff run $(SIGNOFF_CONFIG) || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
 	for check in check-memories check-floorplan check-xprop check-scan check-clock-tree sim-random-start; do \
 	  $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \

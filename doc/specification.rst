@@ -514,7 +514,49 @@ Signals use M1 to M7 and power uses M8 and M9, joined to the M1 and M2 rails
 through straps on M5 and M6 and via stacks. M5 straps cross each SRAM to
 join its M4 supply stripes. Static IR drop must stay within 2% on each rail
 at the power of the testbench's workload run, with each SRAM taken as 2 mW
-(24 mW for the twelve).
+(24 mW for the twelve). Sign-off adds those 2 mW to each SRAM's own Liberty
+power, 0.44 mW a macro behind its clock gate.
+
+The chip feeds each rail at 15 bumps on M9, in three rows of five at a
+48.6 um pitch (VDD at x = 22.36 + 48.6 k and y = 38.56, 87.16 and 135.76 um
+from the block's origin, VSS 2.6 um further in x and y). The integration
+notes give the map. The top row lies 44 um below the north edge, and the
+north calendar SRAMs sit in that band.
+
+==========  ==========  =========  ==========================  ============================
+Layer       Direction   Width      Pitch of each net           Joins
+==========  ==========  =========  ==========================  ============================
+M1, M2      east-west   0.018 um   every row (follow-pin)      M1 to M2 along the rails
+M5          north-south 0.12 um    5.4 um, offset 0.3 um       M2 rails and SRAM M4 stripes
+M6          east-west   0.288 um   5.4 um, offset 2.2 um       M5, and M9 by via stacks
+M8          east-west   1.6 um     16.2 um, centred on bumps   M9
+M9          north-south 1.6 um     5.4 um, centred on bumps    the bumps
+==========  ==========  =========  ==========================  ============================
+
+The workload draws 54.6 mW (run r10), 78 mA on each rail, about 5.2 mA a
+bump. From a bump the current spreads through the M8 and M9 mesh to the M9
+node above each cell, drops through a stack of two columns of cuts to M6,
+along M6 and M5 to the rails or the SRAM stripes, and along the rails to the
+cell. We split the 14 mV limit into 10 mV for the mesh and 4 mV for
+everything below M9. The mesh part is set by the north band, which is fed
+only from the south. With M9 at 16.2 um the drop along the few straps over
+that band alone was 16 to 23 mV (run r09), so M9 now runs at 5.4 um, as
+dense as its 1.0 um spacing to the other net allows, and M8 and M9 are
+centred on the bumps. M6 then sits at offset 2.2 um, in the gaps between the
+M8 pairs, because a stack from M6 to M9 cannot pass through an M8 strap of
+the other net. The part below M9 was set by the SRAMs, whose current came
+down 0.12 um M5 straps. Gating the SRAM clocks (section Memories) cut that
+current by half and was enough, so M5 and M6 kept their widths and routing
+tracks.
+
+===============================  ==============  ==============
+Run r10, commit ``e179a7b``      VDD             VSS
+===============================  ==============  ==============
+worst drop                       10.2 mV, 1.46%  10.0 mV, 1.42%
+worst pin                        SRAM g_bank[5]  SRAM g_bank[4]
+feed point to M9 above the pin   7.1 mV          4.2 mV
+below M9                         3.2 mV          5.8 mV
+===============================  ==============  ==============
 
 Budgets
 =======
