@@ -133,3 +133,12 @@ check-clock-tree-bad:
 	if grep -q '^clock tree, mode' $(CLOCK_DIR)/bad.log; then sed -n '/^clock tree, mode/,$$p' $(CLOCK_DIR)/bad.log; \
 	else tail -n 15 $(CLOCK_DIR)/bad.log; fi; \
 	[ $$status -eq 0 ]
+
+# read-path and write-path slack of every SRAM at the slow corner, for the rebank note
+.PHONY: macro-paths
+macro-paths:
+	mkdir -p $(CHECKS_DIR)
+	timeout $(CHECK_TIMEOUT_S) laypnr -no_init -no_splash -exit -threads $(CHECK_THREADS) \
+	  -log $(CHECKS_DIR)/macro_paths.log scripts/report_macro_paths.tcl > /dev/null 2>&1 \
+	  || { tail -n 20 $(CHECKS_DIR)/macro_paths.log; exit 1; }
+	sed -n '/^macro .*read ps/,$$p' $(CHECKS_DIR)/macro_paths.log | grep -v '^\['
