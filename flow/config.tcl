@@ -121,6 +121,9 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew 40
 set sram_clock_buffer BUFx4_ASAP7_75t_L
+# The macro's clock pin is a heavy load, and behind the wrapper's ICGx2 it was
+# clocked 30 ps after the latest register, so its gate is sized up.
+set sram_clock_gate ICGx5_ASAP7_75t_L
 set sram_clock_lead 30
 # The test clock stops at most about one short delay cell ahead of the core.
 set test_clock_lead 30

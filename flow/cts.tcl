@@ -221,8 +221,9 @@ while {[llength $pending] > 0} {
 }
 puts "register tree: [llength $leaf_buffers] leaf buffers"
 
-# Each SRAM clock pin, or its clock gate, gets a buffer of its own on the
-# channel side, where the SRAM's pins are.
+# Each SRAM's clock gate, or a buffer of its own in front of a bare clock pin,
+# goes on the channel side, where the SRAM's pins are. The gate already keeps
+# the macro's heavy clock pin off the tree, so it needs no buffer.
 foreach iterm $macro_clock_pins {
   set macro [dict get $macro_of_pin $iterm]
   set gate [expr {[$iterm getInst] eq $macro ? "" : [$iterm getInst]}]
@@ -243,21 +244,25 @@ foreach iterm $macro_clock_pins {
       set best $inst
     }
   }
-  set name [string map {. _ [ _ ] _ \\ ""} [$macro getName]]
-  set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] ${name}_clkbuf]
-  set net [odb::dbNet_create $block ${name}_clk]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
   if {$gate ne ""} {
-    $gate setLocation $pin_x [expr {$pin_y + [[$buffer getMaster] getHeight]}]
+    $gate swapMaster [$db findMaster $sram_clock_gate]
+    $gate setLocation $pin_x $pin_y
     $gate setPlacementStatus PLACED
+    set tap $iterm
+  } else {
+    set name [string map {. _ [ _ ] _ \\ ""} [$macro getName]]
+    set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] ${name}_clkbuf]
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    set tap [$buffer findITerm A]
   }
 
-  # Of the three levels above the nearest leaf, the buffer hangs on the one that
-  # clocks the SRAM closest to sram_clock_lead ahead of that leaf's registers.
+  # Of the leaf and the level above it, the gate or buffer hangs on the
+  # one that clocks the SRAM closest to sram_clock_lead ahead of that leaf's registers.
   # The SRAM inputs need 50 ps of hold, and an early clock there saves hold
   # buffers on the write paths, which are also the long ones.
   set register ""
@@ -277,8 +282,8 @@ foreach iterm $macro_clock_pins {
   }
   set chosen ""
   set chosen_error 1e9
-  foreach candidate [lrange $candidates 0 2] {
-    [$buffer findITerm A] connect $candidate
+  foreach candidate [lrange $candidates 0 1] {
+    $tap connect $candidate
     estimate_parasitics -placement
     set target [get_property [pin_of $register CLK] arrival_max_rise]
     set arrival [get_property [pin_of $macro clk] arrival_max_rise]
@@ -289,10 +294,10 @@ foreach iterm $macro_clock_pins {
       set chosen_arrival $arrival
       set chosen_target $target
     }
-    [$buffer findITerm A] disconnect
+    $tap disconnect
   }
-  [$buffer findITerm A] connect $chosen
-  puts [format "%s/clk: own buffer on %s, %.1f ps against %.1f ps at its neighbours" [$macro getName] \
+  $tap connect $chosen
+  puts [format "%s/clk: tapped from %s, %.1f ps against %.1f ps at its neighbours" [$macro getName] \
     [$chosen getName] $chosen_arrival $chosen_target]
 }
 global_connect
