@@ -28,35 +28,35 @@ Insertion delay
 ---------------
 
 The tables give the insertion delay of the block's tree on the final layout
-of run r08, over the sinks of the clock tree check and with the sign-off
-parasitics of each corner. Insertion delay is the late arrival at every
+of run r12 (commit ``c502c89``), over the sinks of the clock tree check and
+with the sign-off parasitics of each corner. Insertion delay is the late arrival at every
 register and SRAM clock pin, counted from the ``clk`` port, so it includes
 the 5% late derate of the constraints and the nominal delay is about 5%
 lower. Skew is the spread of those arrivals. In shift mode ``clk_ctrl`` is
 not created, and the control registers take ``clk`` through the clock mux,
 so they count under ``clk``.
 
-.. table:: Functional mode, run r08
+.. table:: Functional mode, run r12
 
    ======  ============  ========  =========  ========  =========
    Corner  Clock         Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
    ======  ============  ========  =========  ========  =========
-   SS      ``clk``       268.3     312.6      328.6     60.2
-   SS      ``clk_ctrl``  347.5     349.7      351.6     4.1
-   TT      ``clk``       204.0     239.8      251.7     47.7
-   TT      ``clk_ctrl``  248.3     250.4      252.5     4.1
-   FF      ``clk``       167.8     199.7      210.7     42.9
-   FF      ``clk_ctrl``  192.4     194.6      196.8     4.4
+   SS      ``clk``       299.6     318.5      343.7     44.1
+   SS      ``clk_ctrl``  351.3     353.2      354.8     3.4
+   TT      ``clk``       227.5     242.7      261.1     33.6
+   TT      ``clk_ctrl``  251.0     252.7      254.1     3.1
+   FF      ``clk``       184.5     201.4      216.3     31.9
+   FF      ``clk_ctrl``  194.2     196.0      197.5     3.3
    ======  ============  ========  =========  ========  =========
 
-.. table:: Shift mode, run r08
+.. table:: Shift mode, run r12
 
    ======  ============  ========  =========  ========  =========
    Corner  Clock         Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
    ======  ============  ========  =========  ========  =========
-   SS      ``clk``       268.3     312.2      328.6     60.2
-   TT      ``clk``       204.0     239.0      251.7     47.7
-   FF      ``clk``       167.8     198.7      210.7     42.9
+   SS      ``clk``       299.6     319.3      343.7     44.1
+   TT      ``clk``       227.5     242.8      261.1     33.6
+   FF      ``clk``       184.5     200.9      216.3     31.9
    ======  ============  ========  =========  ========  =========
 
 The port budgets are counted from the clock arrival at the register nearest
@@ -153,15 +153,16 @@ a QN output, so the data inverts at each flop. A chain of odd length
 therefore delivers its data inverted at ``scan_out``. The netlist view gives
 the order of the flops in each chain.
 
-.. table:: Chain lengths, scan shift check of run r08
+.. table:: Chain lengths, scan shift check of run r12
 
    ===========  =====  =====================
    Chains       Flops  Data at ``scan_out``
    ===========  =====  =====================
-   0            1,138  as shifted in
-   1 to 7       1,139  inverted
-   8            1,140  as shifted in
-   9 to 15      1,139  inverted
+   0            1,139  inverted
+   1 to 4       1,140  as shifted in
+   5            1,141  inverted
+   6 to 14      1,140  as shifted in
+   15           1,127  inverted
    ===========  =====  =====================
 
 .. list-table::
@@ -222,17 +223,19 @@ The block's own share of the static IR drop is limited to 2% of 0.7 V
 power of the testbench's workload run and with each SRAM taken as 2 mW. The
 drop in the chip's grid and bumps comes on top of it.
 
-.. table:: Static IR drop inside the block, run r08
+.. table:: Static IR drop inside the block, run r12
 
    ====  ========  =========
    Rail  Drop (%)  Drop (mV)
    ====  ========  =========
-   VDD   3.91      27.3
-   VSS   4.13      28.9
+   VDD   1.46      10.21
+   VSS   1.42      9.95
    ====  ========  =========
 
-Neither rail meets the limit in run r08. On both rails the worst drop lies
-over the north row of calendar macros, above the last row of feed points.
+Both rails meet the limit in run r12, at 54.7 mW. On both rails the worst
+drop lies over the north row of calendar macros, above the last row of feed
+points. Each SRAM counts there as its Liberty power, 0.44 mW behind its clock
+gate, plus the 2 mW of the specification.
 
 Views
 =====

@@ -29,8 +29,15 @@ Two failed:
   clock pin at 182 ps of slew and 82 ps of delay, so the SRAMs became the
   latest sinks of the tree, 30 ps past the latest register. In shift mode
   the test clock's delay cells then aim the control registers just ahead of
-  that latest sink, which put them over the limit too. Fix: the clock stage
-  sizes each SRAM's gate to ICGx5.
+  that latest sink, which put them over the limit too. Fix (commit
+  ``c502c89``): the clock stage sizes each SRAM's gate to ICGx5 and taps the
+  gate straight from the leaf net or the level above it. Three trials led
+  there, each judged with ``--only slack,electrical`` and the clock tree
+  check: ICGx5 behind the old buffer reached 350.9 ps (0.9 ps over); the
+  buffer allowed four levels up loaded a level-2 net with eight taps and
+  put its registers at 355.1 ps; the gate tapped straight from up to three
+  levels up put a level-2 branch at 413.8 ps. The chosen rule gave 343.7 ps
+  with 44.1 ps of skew, setup +74.2 ps and hold +5.7 ps.
 - The memory check found a 256x128 instance in a test case that an earlier
   trial of CI had copied into ``build/ci/``. A clean checkout has no such
   folder, and the folder was removed.

@@ -17,9 +17,16 @@ r05   first whole sign-off               c4c6922   sign-off     +57.6   0      +
 r06   fixes, second whole sign-off       ed3cf78   sign-off     +76.0   0      +7.4   0         0    13,142 um2
 r07   denser M9 mesh, drop only          5e165aa   drop check   -       -      -      -         0    -
 r08   make signoff, clean checkout       5e165aa   sign-off     +76.0   0      +7.4   0         0    13,142 um2
+r09   drop split of the r08 layout       5e165aa   drop split   -       -      -      -         -    -
+r10   SRAM clock gates, M9 at 5.4 um     e179a7b   sign-off     +32.9   0      +3.2   158       0    13,193 um2
+r11   make signoff, SIGNOFF PASS         69505f0   sign-off     +32.8   0      +2.3   -         0    13,191 um2
+r12   sized SRAM gates, recorded         c502c89   sign-off     +74.2   0      +5.7   -         0    13,181 um2
 ====  =================================  ========  ===========  ======  =====  =====  ========  ===  ===========
 
-r06 and r08 are the last whole sign-off runs, r08 from a clean checkout with
-a byte-identical layout. It failed only the static IR drop check
-(4.13%), which stands in ``signoff/pending``. ``runs/signoff.csv`` holds its
-recorded figures.
+r11 is the last whole run with SIGNOFF PASS (every check, the static drop at
+1.46% and 1.42% included), but the project's clock tree check failed there
+at SS (383.9 ps against 350 ps). r12 is on the fix: the clock tree check
+passes in every mode and corner and every finished check passes, but the
+timer's audit of shift mode at SS did not finish within the time-out, so
+four groups stand in ``signoff/pending``. ``runs/signoff.csv`` holds r12's
+recorded figures. r09 to r12 are the closure of the static drop.
