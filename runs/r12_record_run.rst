@@ -46,7 +46,18 @@ rest on the timer's audit of each mode did not: the shift-mode audit at SS
 had written 63,599 lines after 60 minutes, against 141,346 lines in 33
 minutes for the whole audit in run r11, whose SRAM gates still sat behind
 their own buffers. The cause is not yet found. The four groups stand in
-``signoff/pending`` with that reason, and a rerun of only those groups with
-the sign-off command's patience raised to 6 was started on the same layout.
-So the block is not signed off at this commit: r11 is the last run with
-SIGNOFF PASS, and it failed the project's own clock tree check.
+``signoff/pending`` with that reason for a while.
+
+A rerun of only those four groups on the same layout, with the sign-off
+command's patience raised to 6 in ``signoff/tahoua_rpe.toml``
+(``--only clocks,sdc,constrained,exceptions``, 78 minutes)::
+
+    PASS  exceptions   3 of 3 items passed, 4649 s
+    PASS  constrained  19 of 19 items passed, 4650 s
+    PASS  clocks       13 of 13 items passed, 4650 s
+    PASS  sdc          20 of 20 items passed, 4652 s
+    SIGNOFF PARTIAL tahoua_rpe (not signed off): 4 passed
+
+The audit finished in about 70 minutes; it was slow, not stuck. Every check
+of the sign-off command has now passed on the r12 layout, but in two runs,
+not one, and not from a clean checkout. That whole run is still to do.

@@ -27,6 +27,7 @@ r11 is the last whole run with SIGNOFF PASS (every check, the static drop at
 1.46% and 1.42% included), but the project's clock tree check failed there
 at SS (383.9 ps against 350 ps). r12 is on the fix: the clock tree check
 passes in every mode and corner and every finished check passes, but the
-timer's audit of shift mode at SS did not finish within the time-out, so
-four groups stand in ``signoff/pending``. ``runs/signoff.csv`` holds r12's
+timer's audit of shift mode at SS did not finish within the time-out. A
+rerun of those four groups with the command's patience at 6 passed them, so
+every check has passed on this layout, in two runs. ``runs/signoff.csv`` holds r12's
 recorded figures. r09 to r12 are the closure of the static drop.

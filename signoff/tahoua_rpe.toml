@@ -1,5 +1,8 @@
 include = "signoff/tahoua_rpe.limits.toml"
 design = "design.json"
+# The shift-mode audit at SS takes about 70 minutes at 84,000 cells, past the
+# default time-out.
+patience = 6
 
 [files]
 synth = "build/synth/tahoua_rpe.v"
