@@ -1,4 +1,4 @@
-# Own sign-off checks: four-state reset, scan shift and clock tree
+# Own sign-off checks: four-state reset, scan shift, clock tree and the bench in four states
 # Included by the top Makefile, which gives BUILD, TOP, RTL_FILES, PLATFORM_DIR and CHECK_THREADS.
 
 CHECKS_DIR := $(BUILD)/checks
@@ -142,3 +142,38 @@ macro-paths:
 	  -log $(CHECKS_DIR)/macro_paths.log scripts/report_macro_paths.tcl > /dev/null 2>&1 \
 	  || { tail -n 20 $(CHECKS_DIR)/macro_paths.log; exit 1; }
 	sed -n '/^macro .*read ps/,$$p' $(CHECKS_DIR)/macro_paths.log | grep -v '^\['
+
+# testbench runs in the four-state simulator
+# The bench simulator takes register writes one clk_ctrl edge late, which hid a
+# calendar fault; every run of design.json goes through the four-state one too.
+BENCH4_DIR := $(CHECKS_DIR)/bench4
+BENCH4_SEED ?= 1
+BENCH4_TESTS ?=
+BENCH4_RTL ?= $(RTL_FILES)
+
+.PHONY: sim-four-state sim-four-state-bad
+sim-four-state: $(BUILD)/sim/bench
+	mkdir -p $(BENCH4_DIR)
+	passed=0; failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); log=$(BENCH4_DIR)/$$name.log; status=0; \
+	  $(check_sim) --seed $(BENCH4_SEED) $(SIM_DIR)/models/*.v $(BENCH4_RTL) $(BENCH_FILES) \
+	    --top $(BENCH_TOP) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" = "BENCH PASS" ] \
+	     && ! grep -qE '^(ERROR|BENCH FAIL)' $$log; then \
+	    passed=$$((passed + 1)); echo "pass $$name"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$name (exit $$status, see $$log)"; grep -E '^ERROR' $$log | head -n 3; \
+	  fi; \
+	done < <(if [ -n "$(BENCH4_TESTS)" ]; then printf '%s\n' $(BENCH4_TESTS); else jq -r '.bench.plusargs[]' design.json; fi); \
+	echo "four-state bench: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# bad input: the calendar with the empty flag of tests/cases/width_handover
+sim-four-state-bad: $(BUILD)/sim/bench
+	rm -rf $(BENCH4_DIR)/bad && mkdir -p $(BENCH4_DIR)/bad
+	cp rtl/rpe_calendar.sv $(BENCH4_DIR)/bad/
+	patch -s -d $(BENCH4_DIR)/bad -p2 < tests/cases/width_handover/empty_flag_lag.patch
+	! cmp -s rtl/rpe_calendar.sv $(BENCH4_DIR)/bad/rpe_calendar.sv
+	! $(MAKE) --no-print-directory sim-four-state BENCH4_DIR=$(BENCH4_DIR)/bad BENCH4_TESTS=+test=width \
+	  BENCH4_RTL="$(patsubst rtl/rpe_calendar.sv,$(BENCH4_DIR)/bad/rpe_calendar.sv,$(RTL_FILES))"
