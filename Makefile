@@ -180,7 +180,7 @@ check-placed: $(place_db)
 # steps that read it are counted as failed without running.
 CI_DIR := $(BUILD)/ci
 CI_STEPS := place check-placed equivalence early check-floorplan check-cells
-CI_ALONE := check-memories
+CI_ALONE := check-memories sim-four-state
 
 .PHONY: function early
 function:
@@ -220,7 +220,7 @@ SIGNOFF_FLAGS ?=
 signoff: all
 	failed=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
-	for check in check-memories check-floorplan check-xprop check-scan check-clock-tree sim-random-start; do \
+	for check in check-memories check-floorplan check-xprop check-scan check-clock-tree sim-random-start sim-four-state; do \
 	  $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
 	tclsh scripts/cell_report.tcl --max-slvt-percent 32 $(BUILD)/final/$(TOP).v | grep -E 'SLVT' || failed=1; \
