@@ -18,7 +18,9 @@ review and from the bench cases written for it, which run as parts of
 ``late`` because sign-off allows twelve bench runs. A second reviewer then
 read the calendar, memories, clocks and test sections with the interface and
 the statement of work, and tried for about ten minutes to break R24 and the
-SRAM clock gates added for power, which gave R32 to R36. Every fix below is part of
+SRAM clock gates added for power, which gave R32 to R36. R37 came from
+running every bench run in the four-state simulator as well, after a
+reset run failed there. Every fix below is part of
 the Tahoua-RPE specification, and each finding is covered by a testbench run
 (``+test=NAME``) or a flow run. Later changes to the architecture get the
 same review.
@@ -302,3 +304,31 @@ same review.
      - note
      - The specification gives both rates next to the power figure
      - Sign-off power on the workload run
+   * - R37
+     - Width 0 to 1, a descriptor handed from the scaler to the calendar in
+       cycle t. In t+1 the scaler is empty and the calendar's empty flag
+       still shows cycle t, so the width applies with the descriptor in the
+       stage before the loop. It lands in the ring entry of its old-width
+       bucket, the pointer restarts at ``now >> 1``, and it departs about
+       500 cycles after its bound, behind the two descriptors that followed
+       it
+     - serious
+     - The empty flag also needs no insert on the way in (``ins_valid``
+       low), so the width waits until the descriptor has been fetched. The
+       bench simulator hid the case, because it takes register writes one
+       ``clk_ctrl`` edge late and its commits never landed in the hand-over
+       cycle
+     - ``width``, with a departure held 700 ticks ahead by the horizon
+       while the commit lands. Every bench run also runs in the four-state
+       simulator (``make sim-four-state``)
+   * - R38
+     - Core reset mid-frame in ``resets``. The core takes up to four more
+       beats after the bench picks an open frame, enough to finish any
+       frame that the traffic sends, so beats were dropped only when the
+       next frame happened to be part-way through. In the four-state
+       simulator none was, and the run failed its drop check
+     - minor, in the testbench
+     - The packet source holds the rest of the open frame until the core
+       reset is over. A core that never drops now fails the run in both
+       simulators
+     - ``resets``

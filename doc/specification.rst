@@ -233,7 +233,11 @@ Width change
 ------------
 
 A new ``bucket_log2`` is applied only when the scaler, the stage before the
-loop and the loop register are empty and every count is zero (R11). Intake is held from the commit until then. In the cycle
+loop and the loop register are empty and every count is zero (R11). Intake is held from the commit until then.
+The calendar's empty flag is registered, so it also counts the insert that
+the scaler hands over in the same cycle. Without that term the width could
+apply while the last old-width descriptor sat in the stage before the loop
+(R37). In the cycle
 it is applied the drain pointer becomes ``now >> bucket_log2`` with the new
 width, and the hold drops. A commit that leaves the width as it is holds
 nothing, so a change of a base or a scale never stops intake.
@@ -622,7 +626,9 @@ RTL freeze and outline
 ======================
 
 The RTL is frozen at commit ``ddb11a5``. Later RTL changes need a reason from
-a report, a review or a failing test. The first synthesis held about 71,800
+a report, a review or a failing test. There have been four: the SRAM clock
+gates (static IR drop, run r09), the calendar assertions that wait for the
+first reset, the drain rule of R24 and the calendar's empty flag of R37. The first synthesis held about 71,800
 cells, well above the planned 59,000, because the occupancy loop alone takes
 about 21,000 cells (about 30 for each bucket). No window setting comes near
 50,000 placed instances, so ``REWRITE_BYTES`` is set to 64, the nearest. With
