@@ -21,6 +21,7 @@ r09   drop split of the r08 layout       5e165aa   drop split   -       -      -
 r10   SRAM clock gates, M9 at 5.4 um     e179a7b   sign-off     +32.9   0      +3.2   158       0    13,193 um2
 r11   make signoff, SIGNOFF PASS         69505f0   sign-off     +32.8   0      +2.3   -         0    13,191 um2
 r12   sized SRAM gates, recorded         c502c89   sign-off     +74.2   0      +5.7   -         0    13,181 um2
+r13   calendar fix R37, make signoff     1f10996   sign-off     +131.2  0      +1.7   -         0    13,289 um2
 ====  =================================  ========  ===========  ======  =====  =====  ========  ===  ===========
 
 r11 is the last whole run with SIGNOFF PASS (every check, the static drop at
@@ -29,5 +30,8 @@ at SS (383.9 ps against 350 ps). r12 is on the fix: the clock tree check
 passes in every mode and corner and every finished check passes, but the
 timer's audit of shift mode at SS did not finish within the time-out. A
 rerun of those four groups with the command's patience at 6 passed them, so
-every check has passed on this layout, in two runs. ``runs/signoff.csv`` holds r12's
-recorded figures. r09 to r12 are the closure of the static drop.
+every check has passed on this layout, in two runs. r09 to r12 are the
+closure of the static drop. r13 is a whole ``make signoff`` from a clean
+checkout after the calendar fix R37, which changed the layout, and ended
+SIGNOFF PASS with every own check passing. ``runs/signoff.csv`` holds r13's
+recorded figures.

@@ -5,12 +5,16 @@ tahoua_rpe,bench_cycles,5249
 tahoua_rpe,bench_due_to_fetch_cycles,5
 tahoua_rpe,bench_fetch_per_kcycle,800
 tahoua_rpe,bench_insert_per_kcycle,800
-tahoua_rpe,cell_area_um2,13180.7
+tahoua_rpe,cell_area_um2,13288.9
 tahoua_rpe,core_area_um2,39410.7
 tahoua_rpe,die_area_um2,41155.1
-tahoua_rpe,hold_slack_ns,0.005654
+tahoua_rpe,excepted_endpoints,8
+tahoua_rpe,exceptions,7
+tahoua_rpe,hold_slack_ns,0.001692
+tahoua_rpe,max_delays_ns,1.25
 tahoua_rpe,period_ns,1.25
-tahoua_rpe,power_mw,54.6567
-tahoua_rpe,setup_slack_ns,0.074212
-tahoua_rpe,synth_cells,71370
-tahoua_rpe,wire_length_um,617234
+tahoua_rpe,power_mw,54.5473
+tahoua_rpe,setup_slack_ns,0.131156
+tahoua_rpe,synth_cells,71691
+tahoua_rpe,timed_endpoints,94550
+tahoua_rpe,wire_length_um,622948
