@@ -28,7 +28,7 @@ Insertion delay
 ---------------
 
 The tables give the insertion delay of the block's tree on the final layout
-of run r12 (commit ``c502c89``), over the sinks of the clock tree check and
+of run r13 (commit ``1f10996``), over the sinks of the clock tree check and
 with the sign-off parasitics of each corner. Insertion delay is the late arrival at every
 register and SRAM clock pin, counted from the ``clk`` port, so it includes
 the 5% late derate of the constraints and the nominal delay is about 5%
@@ -36,27 +36,27 @@ lower. Skew is the spread of those arrivals. In shift mode ``clk_ctrl`` is
 not created, and the control registers take ``clk`` through the clock mux,
 so they count under ``clk``.
 
-.. table:: Functional mode, run r12
+.. table:: Functional mode, run r13
 
    ======  ============  ========  =========  ========  =========
    Corner  Clock         Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
    ======  ============  ========  =========  ========  =========
-   SS      ``clk``       299.6     318.5      343.7     44.1
-   SS      ``clk_ctrl``  351.3     353.2      354.8     3.4
-   TT      ``clk``       227.5     242.7      261.1     33.6
-   TT      ``clk_ctrl``  251.0     252.7      254.1     3.1
-   FF      ``clk``       184.5     201.4      216.3     31.9
-   FF      ``clk_ctrl``  194.2     196.0      197.5     3.3
+   SS      ``clk``       300.6     320.0      348.5     47.9
+   SS      ``clk_ctrl``  363.0     364.8      366.5     3.5
+   TT      ``clk``       229.2     244.0      266.9     37.7
+   TT      ``clk_ctrl``  257.9     259.5      260.8     3.0
+   FF      ``clk``       186.4     202.4      224.0     37.6
+   FF      ``clk_ctrl``  198.8     200.4      201.6     2.8
    ======  ============  ========  =========  ========  =========
 
-.. table:: Shift mode, run r12
+.. table:: Shift mode, run r13
 
    ======  ============  ========  =========  ========  =========
    Corner  Clock         Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
    ======  ============  ========  =========  ========  =========
-   SS      ``clk``       299.6     319.3      343.7     44.1
-   TT      ``clk``       227.5     242.8      261.1     33.6
-   FF      ``clk``       184.5     200.9      216.3     31.9
+   SS      ``clk``       300.6     319.7      348.5     47.9
+   TT      ``clk``       227.9     243.3      266.9     39.0
+   FF      ``clk``       178.9     201.4      224.0     45.1
    ======  ============  ========  =========  ========  =========
 
 The port budgets are counted from the clock arrival at the register nearest
@@ -153,15 +153,15 @@ a QN output, so the data inverts at each flop. A chain of odd length
 therefore delivers its data inverted at ``scan_out``. The netlist view gives
 the order of the flops in each chain.
 
-.. table:: Chain lengths, scan shift check of run r12
+.. table:: Chain lengths, scan shift check of run r13
 
    ===========  =====  =====================
    Chains       Flops  Data at ``scan_out``
    ===========  =====  =====================
    0            1,139  inverted
-   1 to 4       1,140  as shifted in
-   5            1,141  inverted
-   6 to 14      1,140  as shifted in
+   1 to 3       1,140  as shifted in
+   4            1,141  inverted
+   5 to 14      1,140  as shifted in
    15           1,127  inverted
    ===========  =====  =====================
 
@@ -223,17 +223,18 @@ The block's own share of the static IR drop is limited to 2% of 0.7 V
 power of the testbench's workload run and with each SRAM taken as 2 mW. The
 drop in the chip's grid and bumps comes on top of it.
 
-.. table:: Static IR drop inside the block, run r12
+.. table:: Static IR drop inside the block, run r13
 
    ====  ========  =========
    Rail  Drop (%)  Drop (mV)
    ====  ========  =========
-   VDD   1.46      10.21
-   VSS   1.42      9.95
+   VDD   1.56      10.9
+   VSS   1.42      9.96
    ====  ========  =========
 
-Both rails meet the limit in run r12, at 54.7 mW. On both rails the worst
-drop lies over the north row of calendar macros, above the last row of feed
+Both rails meet the limit in run r13, at 54.5 mW. The worst drop lies at the
+north row of calendar macros (VSS at ``g_bank[4]``) and just west of it (VDD,
+at a cell near x = 25.8 um, y = 138.0 um), above the last row of feed
 points. Each SRAM counts there as its Liberty power, 0.44 mW behind its clock
 gate, plus the 2 mW of the specification.
 

@@ -32,26 +32,26 @@ Read-path slack
 ===============
 
 The slack runs from each macro's clock pin to its read data register, at SS
-in functional mode, on the final layout of run r12 with its sign-off
+in functional mode, on the final layout of run r13 with its sign-off
 parasitics (``make macro-paths``). It rests on the typical-only SRAM model
 with a 10% derate, so every figure is an estimate. The address inputs have
-94 to 412 ps of setup slack in the same run.
+227 to 466 ps of setup slack in the same run.
 
 ====================  =======================================  ==========
 Macro                 Use                                      Slack (ps)
 ====================  =======================================  ==========
-``g_bank[0]``         Calendar row 0 (even buckets), column 0  785.8
-``g_bank[1]``         Calendar row 0, column 1                 790.6
-``g_bank[2]``         Calendar row 0, column 2                 770.9
-``g_bank[3]``         Calendar row 0, column 3                 773.8
-``g_bank[4]``         Calendar row 1 (odd buckets), column 0   849.4
-``g_bank[5]``         Calendar row 1, column 1                 794.3
-``g_bank[6]``         Calendar row 1, column 2                 826.2
-``g_bank[7]``         Calendar row 1, column 3                 829.7
-flow pair 0, half 0   Flows 0 to 255, entry bits 63:0          791.6
-flow pair 0, half 1   Flows 0 to 255, entry bits 127:64        795.4
-flow pair 1, half 0   Flows 256 to 511, entry bits 63:0        844.5
-flow pair 1, half 1   Flows 256 to 511, entry bits 127:64      845.7
+``g_bank[0]``         Calendar row 0 (even buckets), column 0  821.0
+``g_bank[1]``         Calendar row 0, column 1                 821.5
+``g_bank[2]``         Calendar row 0, column 2                 818.1
+``g_bank[3]``         Calendar row 0, column 3                 817.8
+``g_bank[4]``         Calendar row 1 (odd buckets), column 0   855.2
+``g_bank[5]``         Calendar row 1, column 1                 840.2
+``g_bank[6]``         Calendar row 1, column 2                 838.2
+``g_bank[7]``         Calendar row 1, column 3                 853.3
+flow pair 0, half 0   Flows 0 to 255, entry bits 63:0          780.6
+flow pair 0, half 1   Flows 0 to 255, entry bits 127:64        793.1
+flow pair 1, half 0   Flows 256 to 511, entry bits 63:0        836.5
+flow pair 1, half 1   Flows 256 to 511, entry bits 127:64      844.8
 ====================  =======================================  ==========
 
 ``g_bank[N]`` stands for ``u_calendar.g_bank[N].u_bank.u_sram.u_macro``, and
@@ -68,10 +68,10 @@ which must be fetched from their expected buckets. Had the write-back taken
 a second cycle, the second of two back-to-back inserts would read a stale
 count and take the slot of the first. The other two figures are
 ``bench_due_to_fetch_cycles`` and ``bench_beat_latency_cycles`` of the
-workload run (``+test=workload``), both in run r12 at commit ``c502c89``.
+workload run (``+test=workload``), both in run r13 at commit ``1f10996``.
 
 =====================================  =====  ========  ====================
-Figure, in cycles without contention   Bound  Designed  Measured in run r12
+Figure, in cycles without contention   Bound  Designed  Measured in run r13
 =====================================  =====  ========  ====================
 Occupancy loop, count read to write    1      1         1 (``+test=loop``)
 Bucket due to first fetch request      6      5         5
