@@ -527,15 +527,15 @@ from the block's origin, VSS 2.6 um further in x and y). The integration
 notes give the map. The top row lies 44 um below the north edge, and the
 north calendar SRAMs sit in that band.
 
-==========  ==========  =========  ==========================  ============================
-Layer       Direction   Width      Pitch of each net           Joins
-==========  ==========  =========  ==========================  ============================
-M1, M2      east-west   0.018 um   every row (follow-pin)      M1 to M2 along the rails
-M5          north-south 0.12 um    5.4 um, offset 0.3 um       M2 rails and SRAM M4 stripes
-M6          east-west   0.288 um   5.4 um, offset 2.2 um       M5, and M9 by via stacks
-M8          east-west   1.6 um     16.2 um, centred on bumps   M9
-M9          north-south 1.6 um     5.4 um, centred on bumps    the bumps
-==========  ==========  =========  ==========================  ============================
+==========  ===========  =========  ==========================  ============================
+Layer       Direction    Width      Pitch of each net           Joins
+==========  ===========  =========  ==========================  ============================
+M1, M2      east-west    0.018 um   every row (follow-pin)      M1 to M2 along the rails
+M5          north-south  0.12 um    5.4 um, offset 0.3 um       M2 rails and SRAM M4 stripes
+M6          east-west    0.288 um   5.4 um, offset 2.2 um       M5, and M9 by via stacks
+M8          east-west    1.6 um     16.2 um, centred on bumps   M9
+M9          north-south  1.6 um     5.4 um, centred on bumps    the bumps
+==========  ===========  =========  ==========================  ============================
 
 The workload draws 54.6 mW (run r10), 78 mA on each rail, about 5.2 mA a
 bump. From a bump the current spreads through the M8 and M9 mesh to the M9
@@ -560,6 +560,25 @@ worst drop                       10.2 mV, 1.46%  10.0 mV, 1.42%
 worst pin                        SRAM g_bank[5]  SRAM g_bank[4]
 feed point to M9 above the pin   7.1 mV          4.2 mV
 below M9                         3.2 mV          5.8 mV
+===============================  ==============  ==============
+
+On the final layout (run r13, commit ``1f10996``, 54.5 mW) the worst VDD pin
+is a standard cell about 10 um west of ``g_bank[5]``, where the drop runs
+mostly along the M5 and M6 straps, and the worst VSS pin is still
+``g_bank[4]``. The split comes from ``make ir-split`` on that run. The
+worst path to the cell reaches M9 away from the pin, so its strap part
+exceeds the drop below the M9 node above the pin.
+
+===============================  ==============  ==============
+Run r13, commit ``1f10996``      VDD             VSS
+===============================  ==============  ==============
+worst drop                       10.9 mV, 1.56%  10.0 mV, 1.42%
+worst pin                        cell _087040_   SRAM g_bank[4]
+feed point to M9 above the pin   6.2 mV          4.2 mV
+below M9                         4.7 mV          5.8 mV
+M5 and M6 straps on the path     6.3 mV          5.2 mV
+worst SRAM pin                   10.2 mV,        10.0 mV,
+                                 g_bank[5]       g_bank[4]
 ===============================  ==============  ==============
 
 Budgets

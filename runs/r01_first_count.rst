@@ -6,17 +6,17 @@ window at its planned 128 bytes, then taken through floorplan, scan swap,
 global placement, scan stitching, repair and detailed placement with ideal
 clocks.
 
-============================  ===========  =================
-figure                        plan         r01
-============================  ===========  =================
-synthesized cells             about 59,000 71,827
-placed standard cells         about 59,000 76,043
-flops                         about 14,000 18,245
-cell area with scan twins     10,000 um2   12,116 um2
-SLVT share                    at most 32%  5.9%
-worst setup slack, clk        -            +32.2 ps
-global route overflow         -            0
-============================  ===========  =================
+============================  ============  =================
+figure                        plan          r01
+============================  ============  =================
+synthesized cells             about 59,000  71,827
+placed standard cells         about 59,000  76,043
+flops                         about 14,000  18,245
+cell area with scan twins     10,000 um2    12,116 um2
+SLVT share                    at most 32%   5.9%
+worst setup slack, clk        -             +32.2 ps
+global route overflow         -             0
+============================  ============  =================
 
 The outline follows from the count: (12,116 + 321 hold buffers + 8,427 of
 macros) / 0.53 = 39,365 um2, which at 1.25:1 gives a core of 221.8 x 177.7 um.

@@ -16,17 +16,17 @@ saves hold buffers on the write inputs. Three delay cells in front of the
 mux's ``clk`` input give the control registers the same clock in shift mode
 as in functional mode.
 
-=========================  ===========  ============  ==========
-figure                     limit        r03           r04
-=========================  ===========  ============  ==========
-``clk`` insertion, SS      350 ps       341-369 ps    262.8-321.3 ps
-``clk`` skew, SS           80 ps        28 ps         58.5 ps
-``clk_ctrl`` insertion, SS 420 ps       817-964 ps    344.0-348.2 ps
-hold buffers               -            11,964        4,925
-worst hold, FF             0            -275 ps       +4.2 ps
-worst setup, SS            0            -             +57.6 ps
-router violations          0            -             0
-=========================  ===========  ============  ==========
+==========================  ===========  ============  ==========
+figure                      limit        r03           r04
+==========================  ===========  ============  ==========
+``clk`` insertion, SS       350 ps       341-369 ps    262.8-321.3 ps
+``clk`` skew, SS            80 ps        28 ps         58.5 ps
+``clk_ctrl`` insertion, SS  420 ps       817-964 ps    344.0-348.2 ps
+hold buffers                -            11,964        4,925
+worst hold, FF              0            -275 ps       +4.2 ps
+worst setup, SS             0            -             +57.6 ps
+router violations           0            -             0
+==========================  ===========  ============  ==========
 
 First routing failed: 1,112 SRAM pins had no access (DRT-0073), because the
 mirrored macros sat 6 to 12 nm off the M4 track grid and back-to-back calendar

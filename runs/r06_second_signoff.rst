@@ -1,5 +1,5 @@
 r06: name clashes, grid vias, shift clock and hold margin, second whole sign-off
-===============================================================================
+================================================================================
 
 Fixes on the r05 findings (flow commit ``ed3cf78``):
 

@@ -1,5 +1,5 @@
 r11: make signoff on the fixed layout, SIGNOFF PASS and one own check open
-=========================================================================
+==========================================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` in the working tree at commit
 ``69505f0``, with the bench in twelve runs and the routing stage's second slew
