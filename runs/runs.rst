@@ -22,6 +22,7 @@ r10   SRAM clock gates, M9 at 5.4 um     e179a7b   sign-off     +32.9   0      +
 r11   make signoff, SIGNOFF PASS         69505f0   sign-off     +32.8   0      +2.3   -         0    13,191 um2
 r12   sized SRAM gates, recorded         c502c89   sign-off     +74.2   0      +5.7   -         0    13,181 um2
 r13   calendar fix R37, make signoff     1f10996   sign-off     +131.2  0      +1.7   -         0    13,289 um2
+r14   release 1.0, make signoff          e57621f   sign-off     +131.2  0      +1.7   -         0    13,289 um2
 ====  =================================  ========  ===========  ======  =====  =====  ========  ===  ===========
 
 r11 is the last whole run with SIGNOFF PASS (every check, the static drop at
@@ -34,4 +35,6 @@ every check has passed on this layout, in two runs. r09 to r12 are the
 closure of the static drop. r13 is a whole ``make signoff`` from a clean
 checkout after the calendar fix R37, which changed the layout, and ended
 SIGNOFF PASS with every own check passing. ``runs/signoff.csv`` holds r13's
-recorded figures.
+recorded figures. r14 is release 1.0: a ``make signoff`` from a clean
+checkout of the commit holding that record, with the same layout, and the
+release bars, both SIGNOFF PASS.
