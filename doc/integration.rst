@@ -235,7 +235,7 @@ drop in the chip's grid and bumps comes on top of it.
 Both rails meet the limit in run r13, at 54.5 mW. The worst drop lies at the
 north row of calendar macros (VSS at ``g_bank[4]``) and just west of it (VDD,
 at a cell near x = 25.8 um, y = 138.0 um), above the last row of feed
-points. Each SRAM counts there as its Liberty power, 0.44 mW behind its clock
+points. Each SRAM counts there as its Liberty power, 0.42 mW behind its clock
 gate, plus the 2 mW of the specification.
 
 Views

@@ -519,7 +519,7 @@ through straps on M5 and M6 and via stacks. M5 straps cross each SRAM to
 join its M4 supply stripes. Static IR drop must stay within 2% on each rail
 at the power of the testbench's workload run, with each SRAM taken as 2 mW
 (24 mW for the twelve). Sign-off adds those 2 mW to each SRAM's own Liberty
-power, 0.44 mW a macro behind its clock gate.
+power, 0.42 mW a macro behind its clock gate in run r13.
 
 The chip feeds each rail at 15 bumps on M9, in three rows of five at a
 48.6 um pitch (VDD at x = 22.36 + 48.6 k and y = 38.56, 87.16 and 135.76 um
