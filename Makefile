@@ -33,6 +33,7 @@ all: synth final views
 include flow/stages.mk
 include tools/tools.mk
 include tools/checks.mk
+include eco/eco.mk
 
 # A stage runs again only when the content of its inputs changes. Its stamp holds
 # a hash of them and is rewritten only when that hash differs, so make sees an
@@ -176,11 +177,11 @@ check-placed: $(place_db)
 	done
 
 # continuous integration
-# The function checks run beside the flow to placement. Once placement fails, the
+# The function checks of 1.0 and of the 1.1 sources run beside the flow to placement. Once placement fails, the
 # steps that read it are counted as failed without running.
 CI_DIR := $(BUILD)/ci
 CI_STEPS := place check-placed equivalence early check-floorplan check-cells
-CI_ALONE := check-memories sim-four-state
+CI_ALONE := check-memories sim-four-state eco-sim eco-sim-four-state
 
 .PHONY: function early
 function:
@@ -189,7 +190,7 @@ function:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/signoff-early
 
-ci:
+ci: $(ECO_DESIGN)
 	mkdir -p $(CI_DIR)
 	passed=0; failed=0; \
 	report() { \
@@ -197,6 +198,7 @@ ci:
 	  else failed=$$((failed + 1)); echo "FAIL $$1"; tail -n 30 $(CI_DIR)/$$1.log; fi; \
 	}; \
 	( $(MAKE) --no-print-directory function > $(CI_DIR)/function.log 2>&1 ) & function_job=$$!; \
+	( $(MAKE) --no-print-directory eco-function > $(CI_DIR)/eco-function.log 2>&1 ) & eco_function_job=$$!; \
 	placed=1; \
 	for step in $(CI_STEPS); do \
 	  if [ $$placed = 0 ]; then echo "not run, placement failed" > $(CI_DIR)/$$step.log; report $$step 1; continue; fi; \
@@ -210,20 +212,31 @@ ci:
 	done; \
 	status=0; wait $$function_job || status=$$?; \
 	report function $$status; \
+	status=0; wait $$eco_function_job || status=$$?; \
+	report eco-function $$status; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
 
 # sign-off: every level from a clean checkout to GDS, then the command and our own checks
-# Every check runs even after one fails, and the target fails at the end.
+# Release 1.0 and the 1.1 ECO are judged side by side, 1.1 with the release
+# bars. Every check runs even after one fails, and the target fails at the end.
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
-signoff: all
+signoff: all eco eco-views
 	failed=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
-	for check in check-memories check-floorplan check-xprop check-scan check-clock-tree sim-random-start sim-four-state; do \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/signoff-1.0.log 2>&1 & base_job=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --release $(ECO_SIGNOFF_FLAGS) > $(BUILD)/signoff-1.1.log 2>&1 & eco_job=$$!; \
+	for check in check-memories check-floorplan check-xprop check-scan sim-random-start sim-four-state; do \
 	  $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
 	tclsh scripts/cell_report.tcl --max-slvt-percent 32 $(BUILD)/final/$(TOP).v | grep -E 'SLVT' || failed=1; \
+	wait $$base_job || failed=1; \
+	cat $(BUILD)/signoff-1.0.log; \
+	$(MAKE) --no-print-directory check-clock-tree || failed=1; \
+	wait $$eco_job || failed=1; \
+	cat $(BUILD)/signoff-1.1.log; \
+	$(MAKE) --no-print-directory eco-own-checks || failed=1; \
 	[ $$failed = 0 ]
 
 clean:

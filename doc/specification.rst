@@ -131,6 +131,63 @@ calendar holds no slot, no insert is waiting anywhere between the bucket
 stage and the loop register and the pointer lags, it jumps to the bucket of
 ``now``, as on a width change (R23).
 
+Skip of an empty bucket
+-----------------------
+
+In release 1.0 the pointer moves by at most one bucket a cycle. At a width
+of one tick so does ``now``, so a lag that a burst or a spell of
+``fetch_ready`` low leaves behind stays until the calendar empties and the
+pointer jumps (R32). From release 1.1 the pointer leaves ``d + 1`` in the
+same cycle as ``d``, and so moves to ``d + 2``, when all of these hold in
+that cycle:
+
+#. the pointer leaves ``d`` by the rule above,
+#. after this cycle's tick the bucket of ``now`` is ``d + 2`` or later, so
+   ``d + 1`` has ended,
+#. ``d + 1`` holds no slot, and
+#. the loop register is empty or holds an insert whose base bucket is
+   ``d + 2`` or later, so no insert can be placed in ``d + 1`` in that
+   cycle.
+
+Each skip takes one bucket off the lag, so while the buckets that it passes
+are empty the pointer gains one bucket a cycle on ``now`` until it catches
+up. Without contention the pointer never lags by two buckets, so a skip
+never happens and release 1.1 behaves exactly as 1.0 (condition 2).
+
+Take a width of one tick, buckets 100 to 102 with three slots each and
+``fetch_ready`` high. Each claim of three slots waits for queue room, so
+the pointer leaves 102 two buckets behind ``now``. In 1.0 the pointer then
+stays two buckets behind for as long as later traffic keeps the calendar
+from emptying, and a single slot due 100 cycles later takes about 9 cycles
+from due to its first fetch request. In 1.1 the next two moves are skips,
+the lag is gone before that slot is due, and it takes 5 cycles.
+
+A skip meets the other rules as follows.
+
+- Inserts in the intake buffer, and one arriving from the scaler, keep
+  their offsets from the pointer, which a skip lowers by two. An insert
+  for ``d`` or ``d + 1`` is then behind the pointer and is redirected to
+  ``d + 2`` as a late insert (R1). Its bucket has ended by condition 2, so
+  a pointer without lag would have left it too.
+- The claim of ``d`` in that cycle goes ahead as without the skip, and
+  ``d + 1`` has nothing to claim. The claim stages take the pointer's
+  bucket of each cycle, so they see no difference.
+- An insert passes only a full or closed bucket, and a bucket other than
+  the drain bucket is emptied only by its claim as the drain bucket. So an
+  empty ``d + 1`` has neither closed bit set, and the skip has nothing to
+  clear. The RTL asserts this, and that no insert is placed in the skipped
+  bucket.
+- A late descriptor goes to the drain pointer's bucket as before, which
+  after a skip is ``d + 2``. That is still the oldest bucket that can hold
+  slots.
+- The jump of R23 and a width change both replace the move of their cycle,
+  so no skip happens in that cycle.
+- The horizon is counted from the pointer, which a skip moves forward, so a
+  skip can only release a held insert sooner. An insert's window still ends
+  at ``drain + 511`` at the most.
+- A core reset sets the pointer to bucket 0 with no lag, so no skip can
+  follow until a lag has built up again.
+
 Note that a descriptor can be fetched up to ``2**bucket_log2 - 1`` ticks
 before its departure, because its whole bucket becomes due at the bucket's
 start.

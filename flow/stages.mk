@@ -10,8 +10,8 @@ place_db := build/place/tahoua_rpe.odb
 cts_db := build/cts/tahoua_rpe.odb
 route_db := build/route/tahoua_rpe.odb
 eco_db := build/eco/tahoua_rpe.odb
-final_db := build/final/tahoua_rpe.odb
-final_gds := build/final/tahoua_rpe.gds
+final_db := $(BUILD)/final/tahoua_rpe.odb
+final_gds := $(BUILD)/final/tahoua_rpe.gds
 
 floorplan_scripts := flow/config.tcl flow/netlist.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/pdn.tcl
@@ -70,7 +70,7 @@ GDS_CELLS := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds
 PYTHON_EXE ?= python3
 
 $(final_gds): $(final_db) scripts/merge_gds.py
-	$(PYTHON_EXE) scripts/merge_gds.py --def build/final/tahoua_rpe.def --top tahoua_rpe \
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/final/tahoua_rpe.def --top tahoua_rpe \
 	  --tech $(KIT_DIR)/KLayout/asap7.lyt $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
 	  $(foreach gds,$(GDS_CELLS),--gds $(gds)) --abstract 'fakeram*' --out $@
 
@@ -85,7 +85,7 @@ layout-picture: $(place_db) scripts/layout_picture.tcl
 # the final layout with its M8 and M9 mesh, for runs/
 .PHONY: mesh-picture
 mesh-picture: $(final_db) scripts/layout_picture.tcl
-	PICTURE_DEF=build/final/tahoua_rpe.def PICTURE_FILE=build/final/tahoua_rpe_mesh.png PICTURE_MESH=1 \
+	PICTURE_DEF=$(BUILD)/final/tahoua_rpe.def PICTURE_FILE=$(BUILD)/final/tahoua_rpe_mesh.png PICTURE_MESH=1 \
 	  PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 
 # hand-off views
@@ -93,7 +93,7 @@ mesh-picture: $(final_db) scripts/layout_picture.tcl
 # they hold plain numbers and source nothing. The timing views are written from
 # the functional one without its driving cells, because the timing model would
 # count the clock port's driver into every arc.
-views_dir := build/views
+views_dir := $(BUILD)/views
 view_corners := SS TT FF
 view_modes := func shift
 view_files := $(addprefix $(views_dir)/tahoua_rpe,.gds .lef .v .pins.tcl .pins.txt .func.sdc .shift.sdc .func.model.sdc \
@@ -111,13 +111,15 @@ $(views_dir)/tahoua_rpe.gds: $(final_gds)
 
 # The netlist holds the scan chains, and the pin order is the floorplan stage's,
 # which every later stage keeps.
+view_pins ?= build/floorplan/tahoua_rpe.pins.tcl
+
 $(views_dir)/tahoua_rpe.v: $(final_db)
 	mkdir -p $(@D)
-	cp build/final/tahoua_rpe.v $@
+	cp $(BUILD)/final/tahoua_rpe.v $@
 
 $(views_dir)/tahoua_rpe.pins.tcl: $(final_db)
 	mkdir -p $(@D)
-	cp build/floorplan/tahoua_rpe.pins.tcl $@
+	cp $(view_pins) $@
 
 # read-back of the views
 # Each view is read once as an integrator would read it, and the views target
@@ -146,7 +148,7 @@ views: $(view_files) $(view_check_logs)
 # Each case under tests/cases/hand_off_views breaks one view, and the read-back
 # must refuse every one of them for that view. A sed script names its view on
 # its first line and its check before the first dot of its name.
-view_cases_dir := build/views/cases
+view_cases_dir := $(views_dir)/cases
 view_cases := $(basename $(notdir $(wildcard tests/cases/hand_off_views/*.sed tests/cases/hand_off_views/*.gds)))
 
 $(view_cases_dir)/%.refused: tests/cases/hand_off_views/%.gds scripts/check_views_gds.py

@@ -1,0 +1,108 @@
+# Release 1.1: the drain skip as a functional ECO on the 1.0 layout
+#
+# The 1.0 RTL, bench and model stay as released. Their patched copies are made
+# under build/eco11/src, synthesized on their own, and the change is laid onto
+# the 1.0 final database by flow/eco11.tcl.
+
+ECO_DIR := $(BUILD)/eco11
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := $(ECO_SRC)/design.json
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_BENCH := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+ECO_SOURCE_INPUTS := design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES)
+
+$(ECO_SRC)/inputs.sha: $(ECO_SOURCE_INPUTS) FORCE
+	$(call stamp,eco sources,$(ECO_SOURCE_INPUTS))
+
+# Patched copies of the sources and a design description that names them
+$(ECO_DESIGN): $(ECO_SRC)/inputs.sha
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
+	mkdir -p $(ECO_SRC)
+	tar -c $(RTL_FILES) $(BENCH_FILES) | tar -x -C $(ECO_SRC)
+	for file in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$file; done
+	jq --arg src $(ECO_SRC) '.files |= map($$src + "/" + .) | .bench.files |= map($$src + "/" + .) | .model = $$src + "/" + .model' \
+	  design.json > $@.new
+	mv $@.new $@
+
+$(ECO_RTL) $(ECO_BENCH): $(ECO_DESIGN)
+	test -f $@
+
+.PHONY: eco-sources eco-synth
+eco-sources: $(ECO_DESIGN)
+
+# Synthesis of the patched RTL in its own build folder
+ECO_SYNTH := $(ECO_DIR)/synth/$(TOP).v
+
+eco-synth: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" $(ECO_SYNTH)
+
+# Function checks of the patched design, in folders of their own
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco11.toml
+ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)-eco11
+ECO_ON_SOURCES = $(MAKE) --no-print-directory SIM_DIR=$(ECO_DIR)/sim CHECKS_DIR=$(ECO_DIR)/checks \
+  RTL_FILES="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH)"
+
+.PHONY: eco-sim eco-sim-four-state eco-sim-random-start eco-check-xprop eco-function
+eco-sim: $(ECO_DESIGN)
+	$(ECO_ON_SOURCES) sim
+
+eco-sim-four-state: $(ECO_DESIGN)
+	$(ECO_ON_SOURCES) sim-four-state
+
+eco-sim-random-start: $(ECO_DESIGN)
+	$(ECO_ON_SOURCES) sim-random-start
+
+eco-check-xprop: $(ECO_DESIGN)
+	$(ECO_ON_SOURCES) check-xprop
+
+eco-function: $(ECO_DESIGN)
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff-eco-function
+
+# The ECO on the 1.0 final database
+# The plan names the registers whose next state changed and copies their new
+# fan-in cones from the patched synthesis, down to nets that 1.0 already has.
+ECO_FINAL := $(ECO_DIR)/final/$(TOP).odb
+ECO_LAYOUT_INPUTS := $(final_db) $(BUILD)/synth/$(TOP).v $(ECO_SYNTH) scripts/eco_cones.py \
+  flow/config.tcl flow/eco11.tcl constraints/func.sdc constraints/shift.sdc
+
+$(ECO_SYNTH): $(ECO_DESIGN) FORCE
+	$(MAKE) --no-print-directory BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" $@
+
+$(ECO_DIR)/final/inputs.sha: $(ECO_LAYOUT_INPUTS) FORCE
+	$(call stamp,eco11,$(ECO_LAYOUT_INPUTS))
+
+$(ECO_FINAL): $(ECO_DIR)/final/inputs.sha
+	mkdir -p $(ECO_DIR)/plan $(@D)
+	python3 scripts/eco_cones.py --old $(BUILD)/synth/$(TOP).v --new $(ECO_SYNTH) \
+	  --final $(BUILD)/final/$(TOP).v --out $(ECO_DIR)/plan > $(ECO_DIR)/plan/plan.log
+	cat $(ECO_DIR)/plan/plan.log
+	ECO_PLAN=$(abspath $(ECO_DIR))/plan $(call layout,flow/eco11.tcl,$(@D)/eco11.log) > /dev/null \
+	  || { tail -n 40 $(@D)/eco11.log; exit 1; }
+
+# GDS and hand-off views of 1.1, by the same rules as those of 1.0
+ECO_ON_LAYOUT = BUILD_DIR=$(abspath $(ECO_DIR)) $(MAKE) --no-print-directory BUILD=$(ECO_DIR) -o $(ECO_FINAL)
+
+.PHONY: eco eco-views
+eco: $(ECO_FINAL)
+	$(ECO_ON_LAYOUT) $(ECO_DIR)/final/$(TOP).gds
+
+eco-views: eco
+	$(ECO_ON_LAYOUT) views
+
+# Own checks of 1.1: the patched sources, and the scan chains and clock trees
+# of the ECO layout
+ECO_LAYOUT_CHECKS = $(ECO_ON_SOURCES) SCAN_NETLIST=$(ECO_DIR)/final/$(TOP).v CLOCK_DB=$(ECO_FINAL) \
+  CLOCK_SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics
+
+.PHONY: eco-own-checks
+eco-own-checks:
+	failed=0; \
+	for check in check-xprop sim-random-start sim-four-state; do \
+	  $(ECO_ON_SOURCES) $$check || failed=1; \
+	done; \
+	for check in check-scan check-clock-tree; do \
+	  $(ECO_LAYOUT_CHECKS) $$check || failed=1; \
+	done; \
+	tclsh scripts/cell_report.tcl --max-slvt-percent 32 $(ECO_DIR)/final/$(TOP).v | grep -E 'SLVT' || failed=1; \
+	[ $$failed = 0 ]
