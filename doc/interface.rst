@@ -274,12 +274,14 @@ of buckets that hold more slots than that, can leave the drain pointer some
 buckets behind ``now`` at a width of one tick. In release 1.0 the first
 bound then grows by that lag until the calendar empties and the pointer
 jumps to ``now``. From release 1.1 the pointer also passes an empty bucket
-in the cycle in which it leaves the one before, while it lags by two
-buckets or more (Tahoua-RPE specification, section Calendar, Skip of an
-empty bucket). The lag then shrinks by one bucket in each such cycle, and
-the first bound holds again for every bucket that comes due once the
-pointer has caught up. Descriptors bound for a bucket that the pointer
-passes this way are late and are placed in the drain pointer's bucket.
+in the cycle in which it leaves the one before, once that bucket has ended
+(Tahoua-RPE specification, section Calendar, Skip of an empty bucket). The
+lag then shrinks by one bucket in each such cycle. The first bound holds
+again for every bucket that comes due once the pointer has caught up and
+the slots claimed before have left the fetch queue. Descriptors bound for a
+bucket that the pointer passes this way are placed like those that the
+pointer overtakes on their way in, in the drain pointer's bucket or carried
+past it. They are not flagged late.
 
 Registers
 =========

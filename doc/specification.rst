@@ -134,16 +134,17 @@ stage and the loop register and the pointer lags, it jumps to the bucket of
 Skip of an empty bucket
 -----------------------
 
-In release 1.0 the pointer moves by at most one bucket a cycle. At a width
-of one tick so does ``now``, so a lag that a burst or a spell of
-``fetch_ready`` low leaves behind stays until the calendar empties and the
-pointer jumps (R32). From release 1.1 the pointer leaves ``d + 1`` in the
-same cycle as ``d``, and so moves to ``d + 2``, when all of these hold in
-that cycle:
+The lag is the bucket of ``now`` less ``d``. In release 1.0 the pointer
+moves by at most one bucket a cycle, and at a width of one tick so does
+``now``, so a lag that a burst or a spell of ``fetch_ready`` low leaves
+behind stays until the calendar empties and the pointer jumps (R32). From
+release 1.1 the pointer leaves ``d + 1`` in the same cycle as ``d``, and so
+moves to ``d + 2``, when all of these hold in that cycle:
 
 #. the pointer leaves ``d`` by the rule above,
 #. after this cycle's tick the bucket of ``now`` is ``d + 2`` or later, so
-   ``d + 1`` has ended,
+   ``d + 1`` has ended (a lag of two or more, or a lag of one on the last
+   tick of a bucket, which at a width of one tick is every tick),
 #. ``d + 1`` holds no slot, and
 #. the loop register is empty or holds an insert whose base bucket is
    ``d + 2`` or later, so no insert can be placed in ``d + 1`` in that
@@ -151,35 +152,43 @@ that cycle:
 
 Each skip takes one bucket off the lag, so while the buckets that it passes
 are empty the pointer gains one bucket a cycle on ``now`` until it catches
-up. Without contention the pointer never lags by two buckets, so a skip
-never happens and release 1.1 behaves exactly as 1.0 (condition 2).
+up. Without contention the pointer does not lag, and 1.1 behaves as 1.0,
+with one exception at a width of one tick. A jump or a width change sets
+the pointer to the bucket of ``now`` in the cycle it applies, so in the
+next cycle the pointer lags by one bucket. In 1.0 that lag stays until the
+calendar empties again, and in 1.1 the first empty bucket ahead of the
+pointer removes it. A bucket then comes due and is claimed in the same
+cycle, as without lag.
 
 Take a width of one tick, buckets 100 to 102 with three slots each and
-``fetch_ready`` high. Each claim of three slots waits for queue room, so
-the pointer leaves 102 two buckets behind ``now``. In 1.0 the pointer then
-stays two buckets behind for as long as later traffic keeps the calendar
-from emptying, and a single slot due 100 cycles later takes about 9 cycles
-from due to its first fetch request. In 1.1 the next two moves are skips,
-the lag is gone before that slot is due, and it takes 5 cycles.
+``fetch_ready`` high. The nine slots outrun the fetch port, so the claim
+of 102 waits for queue room and the pointer leaves 102 behind ``now``. In
+1.0 that lag stays for as long as later traffic keeps the calendar from
+emptying, and a single slot due 100 cycles later comes out late by the
+lag. In 1.1 the empty buckets after 102 are skipped until the lag is gone,
+and that slot takes 5 cycles from due to its first fetch request.
+Figures for this case and for a spell of ``fetch_ready`` low are given by
+the testbench run ``late`` (``FIGURE lag_due_to_fetch_cycles``).
 
 A skip meets the other rules as follows.
 
-- Inserts in the intake buffer, and one arriving from the scaler, keep
-  their offsets from the pointer, which a skip lowers by two. An insert
-  for ``d`` or ``d + 1`` is then behind the pointer and is redirected to
-  ``d + 2`` as a late insert (R1). Its bucket has ended by condition 2, so
-  a pointer without lag would have left it too.
+- Inserts in the intake buffer and the loop register keep their bucket as
+  an offset from the pointer, which each move lowers by one and a skip by
+  two. An insert for ``d`` or ``d + 1`` is then behind the pointer and is
+  redirected like any insert that the pointer overtook on its way in
+  (R1). It goes to the drain pointer's bucket, or is carried past it
+  under R24 while the pointer still lags. It is not flagged late, because
+  the late flag is set at the scaler's bucket stage only. Its bucket has
+  ended by condition 2, so a pointer without lag would have left it too.
 - The claim of ``d`` in that cycle goes ahead as without the skip, and
-  ``d + 1`` has nothing to claim. The claim stages take the pointer's
-  bucket of each cycle, so they see no difference.
+  ``d + 1`` has nothing to claim. The drain select ring turns by two
+  buckets, so the next cycle reads the count of ``d + 2``. The claim
+  stages take the pointer's bucket of each cycle and see no difference.
 - An insert passes only a full or closed bucket, and a bucket other than
   the drain bucket is emptied only by its claim as the drain bucket. So an
   empty ``d + 1`` has neither closed bit set, and the skip has nothing to
   clear. The RTL asserts this, and that no insert is placed in the skipped
-  bucket.
-- A late descriptor goes to the drain pointer's bucket as before, which
-  after a skip is ``d + 2``. That is still the oldest bucket that can hold
-  slots.
+  bucket in the skip cycle.
 - The jump of R23 and a width change both replace the move of their cycle,
   so no skip happens in that cycle.
 - The horizon is counted from the pointer, which a skip moves forward, so a
@@ -187,6 +196,10 @@ A skip meets the other rules as follows.
   at ``drain + 511`` at the most.
 - A core reset sets the pointer to bucket 0 with no lag, so no skip can
   follow until a lag has built up again.
+- A skip adds no claim, so the fetch queue's room rule is unchanged. Slots
+  that a burst left in the queue still leave one a cycle, so the bound on
+  due to fetch holds again only once the pointer has caught up and the
+  queue has drained.
 
 Note that a descriptor can be fetched up to ``2**bucket_log2 - 1`` ticks
 before its departure, because its whole bucket becomes due at the bucket's
@@ -195,9 +208,12 @@ start.
 Inserts, carry and redirect
 ---------------------------
 
-The stage before the loop registers one-hot selects for the insert's bucket
-``b``, for ``d`` and for ``d + 1``, and compares the absolute numbers, so the
-loop only has to pick among prepared selects. In one cycle the loop then:
+The intake buffer compares each arriving insert's bucket ``b`` with the
+pointer once, and from then on keeps it as an offset from the pointer that
+every move of the pointer lowers, or as behind. The loop register holds the
+offset and a one-hot select of ``b``, and the drain pointer's bucket is a
+one-hot ring, so the loop only has to pick among prepared selects. In one
+cycle the loop then:
 
 #. picks the base bucket, which is ``b``, or the drain pointer's bucket when
    ``b`` is behind it (a redirect),

@@ -106,3 +106,26 @@ eco-own-checks:
 	done; \
 	tclsh scripts/cell_report.tcl --max-slvt-percent 32 $(ECO_DIR)/final/$(TOP).v | grep -E 'SLVT' || failed=1; \
 	[ $$failed = 0 ]
+
+# Each broken drain skip of tests/cases/drain_skip must fail the late run.
+ECO_SKIP_FAULTS := $(basename $(notdir $(wildcard tests/cases/drain_skip/*.patch)))
+
+.PHONY: eco-skip-faults
+eco-skip-faults: $(ECO_DESIGN)
+	caught=0; \
+	for fault in $(ECO_SKIP_FAULTS); do \
+	  dir=$(ECO_DIR)/faults/$$fault; rm -rf $$dir; mkdir -p $$dir; \
+	  tar -c -C $(ECO_SRC) rtl | tar -x -C $$dir; \
+	  patch -s -d $$dir -p1 < tests/cases/drain_skip/$$fault.patch; \
+	  if $(MAKE) --no-print-directory SIM_DIR=$$dir/sim RTL_FILES="$(addprefix $$dir/,$(RTL_FILES))" \
+	       BENCH_FILES="$(ECO_BENCH)" $$dir/sim/bench > $$dir/build.log 2>&1 \
+	     && ! { $$dir/sim/bench +verilator+seed+1 +test=late +period_ns=$(BENCH_PERIOD) > $$dir/late.log 2>&1 \
+	            && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$dir/late.log | tail -n 1)" = "BENCH PASS" ] \
+	            && ! grep -qE 'BENCH FAIL|%Error' $$dir/late.log; }; then \
+	    caught=$$((caught + 1)); echo "caught $$fault: $$(grep -m 1 -E '^ERROR|%Error' $$dir/late.log)"; \
+	  else \
+	    echo "MISSED $$fault (see $$dir)"; \
+	  fi; \
+	done; \
+	echo "drain skip faults: $$caught of $(words $(ECO_SKIP_FAULTS)) caught"; \
+	[ $$caught -eq $(words $(ECO_SKIP_FAULTS)) ] && [ $$caught -gt 0 ]
