@@ -20,7 +20,12 @@ read the calendar, memories, clocks and test sections with the interface and
 the statement of work, and tried for about ten minutes to break R24 and the
 SRAM clock gates added for power, which gave R32 to R36. R37 came from
 running every bench run in the four-state simulator as well, after a
-reset run failed there. Every fix below is part of
+reset run failed there. For release 1.1 the drain pointer gained the
+skip of an empty bucket, which closes R32. A third reviewer who had no part
+in it got the calendar section, the interface specification and the
+statement of work, and tried for about ten minutes to break the skip, which
+gave R39 to R46. The bench cases for the skip run as a part of ``late``, and
+the RTL, bench and model of 1.1 are patches on those of 1.0. Every fix below is part of
 the Tahoua-RPE specification, and each finding is covered by a testbench run
 (``+test=NAME``) or a flow run. Later changes to the architecture get the
 same review.
@@ -266,11 +271,14 @@ same review.
        102 waits two cycles for queue room, and that lag stays, so a single
        slot due 100 cycles later takes about 9 cycles
      - minor
-     - No change. The burst asks more of the fetch port than one slot a
-       cycle, which the interface now counts as contention until the
-       calendar empties. A move across empty buckets while the pointer lags
-       would end the lag sooner and is listed as open
-     - ``late``, part ``drain_lag`` covers the contention-free case only
+     - Open in release 1.0, where the interface counts the burst as
+       contention until the calendar empties. Closed in 1.1 by the skip of
+       an empty bucket (specification, section Calendar). The bench case
+       takes 8 cycles on the 1.0 RTL and 5 on 1.1
+     - ``late``, part ``drain_skip``: a burst of three buckets of three
+       slots and a spell of ``fetch_ready`` low, each followed by probes
+       100 ticks or more later. Worst due to fetch 8 and 44 cycles on
+       1.0, 5 on 1.1 in both simulators
    * - R33
      - The interface said that any insert carries past a closed bucket,
        while the specification lets a redirected insert use a bucket that
@@ -332,3 +340,80 @@ same review.
        reset is over. A core that never drops now fails the run in both
        simulators
      - ``resets``
+   * - R39
+     - An insert in the stage before the loop whose selects were made for
+       ``d`` and ``d + 1`` meets a skip to ``d + 2``. It would be placed in
+       ``d + 1``, which the pointer has passed, and wait a turn of the ring
+     - text only
+     - The specification described one-hot selects of ``d`` and ``d + 1``
+       made ahead of the loop, which the RTL never had. Intake entries and
+       the loop register keep an offset from the pointer, which a skip
+       lowers by two, and the drain select is a ring that turns by two. The
+       text now says so
+     - ``late``, part ``drain_skip`` with late descriptors while the pointer
+       catches up. The fault with intake offsets stepped by one on a skip
+       is caught (``tests/cases/drain_skip``)
+   * - R40
+     - After a burst the pointer catches up while seven slots still wait in
+       the fetch queue. The next bucket is claimed when due, but its slot
+       leaves about 8 cycles later, so "the bound holds again once the
+       pointer has caught up" was false
+     - serious in the interface text
+     - The interface and the specification now say that the bound holds
+       again once the pointer has caught up and the queue has drained
+     - No directed case. The ``drain_skip`` probes come 100 ticks after
+       the lag, when the queue has drained
+   * - R41
+     - Condition 2 holds at a lag of one on a bucket's last tick, while the
+       interface spoke of a lag of two buckets or more
+     - text only
+     - The lag is defined once, and condition 2 says that a lag of one
+       counts on a bucket's last tick, which at a width of one tick is
+       every tick
+     - ``late``. The fault that skips without any lag is caught
+       (``tests/cases/drain_skip``)
+   * - R42
+     - At a width of one tick a jump or a width change leaves the pointer
+       one bucket behind (R31), so a skip follows without contention,
+       against "1.1 behaves exactly as 1.0 without contention"
+     - minor
+     - The specification names this as the one difference. The first skip
+       removes the lag, so width 1 and width changes in ``late`` now take 5
+       cycles at worst where 1.0 took 6. Buckets due before that skip still
+       take 6 cycles (25 of 2,472 in part ``drain_lag``, as in 1.0)
+     - ``late``, parts ``drain_lag`` and ``width``
+   * - R43
+     - Is a descriptor redirected because the pointer skipped its bucket
+       flagged late (bit 56, ``COUNT_LATE``)?
+     - text only
+     - No. The late flag is set at the scaler's bucket stage only, as for
+       R1. The interface and the specification now say so
+     - ``late``, part ``drain_skip``: the bench's late-flag check and its
+       cross-check of ``COUNT_LATE``
+   * - R44
+     - "Redirected to ``d + 2``" left out R24. While the pointer still lags
+       the redirect is carried past ``d + 2``, behind a descriptor already
+       in ``d + 3``
+     - text only
+     - The text now says that the redirect goes to the drain pointer's
+       bucket or is carried past it under R24
+     - ``late``, part ``drain_skip``, whose scoreboard checks arrival order
+       for equal and earlier buckets on every fetch
+   * - R45
+     - The worked example did not add up: an empty queue takes the first
+       two claims at once, and "about 9 cycles" needs a lag of four
+     - text only
+     - The example now gives the bench's figures (8 cycles on 1.0, 5 on
+       1.1) and names the run that makes them
+     - ``late``, ``FIGURE lag_due_to_fetch_cycles``
+   * - R46
+     - Condition 4 and the count of ``d + 1`` add to the occupancy loop's
+       path, and the reviewer suggested clearing both buckets' closed bits
+       on a skip as a second guard
+     - minor
+     - The path was judged on the ECO layout (run records r15 and r16).
+       The closed bits are not cleared, because an empty bucket other than
+       the drain bucket cannot have one, and 1,024 more gates would only
+       guard the invariant. The RTL asserts it instead (``skip_open``)
+     - ``skip_open`` assertion in every bench run; the fault that skips an
+       occupied bucket is caught (``tests/cases/drain_skip``)

@@ -156,9 +156,9 @@ up. Without contention the pointer does not lag, and 1.1 behaves as 1.0,
 with one exception at a width of one tick. A jump or a width change sets
 the pointer to the bucket of ``now`` in the cycle it applies, so in the
 next cycle the pointer lags by one bucket. In 1.0 that lag stays until the
-calendar empties again, and in 1.1 the first empty bucket ahead of the
-pointer removes it. A bucket then comes due and is claimed in the same
-cycle, as without lag.
+calendar empties again, and in 1.1 the first skip removes it. A bucket
+that comes due before that takes six cycles to its first fetch request,
+as in 1.0 (R31), and every later one five.
 
 Take a width of one tick, buckets 100 to 102 with three slots each and
 ``fetch_ready`` high. The nine slots outrun the fetch port, so the claim
