@@ -74,11 +74,12 @@ $(ECO_DIR)/final/inputs.sha: $(ECO_LAYOUT_INPUTS) FORCE
 
 $(ECO_FINAL): $(ECO_DIR)/final/inputs.sha
 	mkdir -p $(ECO_DIR)/plan $(@D)
-	python3 scripts/eco_cones.py --old $(BUILD)/synth/$(TOP).v --new $(ECO_SYNTH) \
-	  --final $(BUILD)/final/$(TOP).v --out $(ECO_DIR)/plan > $(ECO_DIR)/plan/plan.log
-	cat $(ECO_DIR)/plan/plan.log
-	ECO_PLAN=$(abspath $(ECO_DIR))/plan $(call layout,flow/eco11.tcl,$(@D)/eco11.log) > /dev/null \
-	  || { tail -n 40 $(@D)/eco11.log; exit 1; }
+	python3 scripts/eco_cones.py --base $(BUILD)/synth/$(TOP).v --patched $(ECO_SYNTH) \
+	  --final $(BUILD)/final/$(TOP).v --plan $(ECO_DIR)/plan/eco11.plan > $(ECO_DIR)/plan/eco_cones.log 2>&1 \
+	  || { tail -n 40 $(ECO_DIR)/plan/eco_cones.log; exit 1; }
+	tail -n 12 $(ECO_DIR)/plan/eco_cones.log
+	$(call layout,flow/eco11.tcl,$(@D)/eco11.log) > /dev/null || { tail -n 40 $(@D)/eco11.log; exit 1; }
+	grep -E '^(edit|repair|global route|timing)' $(@D)/eco11.log
 
 # GDS and hand-off views of 1.1, by the same rules as those of 1.0
 ECO_ON_LAYOUT = BUILD_DIR=$(abspath $(ECO_DIR)) $(MAKE) --no-print-directory BUILD=$(ECO_DIR) -o $(ECO_FINAL)
@@ -129,3 +130,10 @@ eco-skip-faults: $(ECO_DESIGN)
 	done; \
 	echo "drain skip faults: $$caught of $(words $(ECO_SKIP_FAULTS)) caught"; \
 	[ $$caught -eq $(words $(ECO_SKIP_FAULTS)) ] && [ $$caught -gt 0 ]
+
+# Early proof of the edited netlist, before placement, against the patched RTL
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_SYNTH)
+	test -f $(ECO_DIR)/edit/$(TOP).v
+	$(MAKE) --no-print-directory BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" PLACED_NETLIST=$(ECO_DIR)/edit/$(TOP).v \
+	  -o $(place_db) -o $(ECO_DIR)/synth/done equivalence
