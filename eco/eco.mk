@@ -63,8 +63,8 @@ eco-function: $(ECO_DESIGN)
 # The plan names the registers whose next state changed and copies their new
 # fan-in cones from the patched synthesis, down to nets that 1.0 already has.
 ECO_FINAL := $(ECO_DIR)/final/$(TOP).odb
-ECO_LAYOUT_INPUTS := $(final_db) $(BUILD)/synth/$(TOP).v $(ECO_SYNTH) scripts/eco_cones.py \
-  flow/config.tcl flow/eco11.tcl constraints/func.sdc constraints/shift.sdc
+ECO_LAYOUT_INPUTS := $(final_db) $(BUILD)/synth/$(TOP).v $(ECO_SYNTH) scripts/eco_cones.py scripts/eco_removed.py \
+  flow/config.tcl flow/eco11.tcl eco/hold_pins.txt constraints/func.sdc constraints/shift.sdc
 
 $(ECO_SYNTH): $(ECO_DESIGN) FORCE
 	$(MAKE) --no-print-directory BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" $@
@@ -73,13 +73,15 @@ $(ECO_DIR)/final/inputs.sha: $(ECO_LAYOUT_INPUTS) FORCE
 	$(call stamp,eco11,$(ECO_LAYOUT_INPUTS))
 
 $(ECO_FINAL): $(ECO_DIR)/final/inputs.sha
+	rm -rf $(ECO_DIR)/views $(ECO_DIR)/final/$(TOP).gds
 	mkdir -p $(ECO_DIR)/plan $(@D)
 	python3 scripts/eco_cones.py --base $(BUILD)/synth/$(TOP).v --patched $(ECO_SYNTH) \
 	  --final $(BUILD)/final/$(TOP).v --plan $(ECO_DIR)/plan/eco11.plan > $(ECO_DIR)/plan/eco_cones.log 2>&1 \
 	  || { tail -n 40 $(ECO_DIR)/plan/eco_cones.log; exit 1; }
 	tail -n 12 $(ECO_DIR)/plan/eco_cones.log
 	$(call layout,flow/eco11.tcl,$(@D)/eco11.log) > /dev/null || { tail -n 40 $(@D)/eco11.log; exit 1; }
-	grep -E '^(edit|repair|global route|timing)' $(@D)/eco11.log
+	grep -E '^(edit|placement|repair|global route|hold)' $(@D)/eco11.log
+	python3 scripts/eco_removed.py --start $(BUILD)/final/$(TOP).def --final $(@D)/$(TOP).def --out $(@D)/swept.toml
 
 # GDS and hand-off views of 1.1, by the same rules as those of 1.0
 ECO_ON_LAYOUT = BUILD_DIR=$(abspath $(ECO_DIR)) $(MAKE) --no-print-directory BUILD=$(ECO_DIR) -o $(ECO_FINAL)

@@ -6,6 +6,7 @@ set_thread_count $thread_count
 set eco_dir $build_dir/eco11
 set plan_file [setting_from_env ECO_PLAN $eco_dir/plan/eco11.plan]
 set eco_prefix eco11_
+set eco_hold_cell HB1xp67_ASAP7_75t_R
 # ECO_FROM picks the saved database to start from (final, global or routed),
 # and ECO_TO the last step to run (edit, global, routed or final).
 set eco_from [setting_from_env ECO_FROM final]
@@ -103,6 +104,10 @@ if {$eco_from eq "final"} {
   }
 
   set standing [count_masters]
+  set ::standing_places [dict create]
+  foreach inst [$block getInsts] {
+    dict set ::standing_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  }
   remove_fillers
   global_route -start_incremental
 
@@ -310,16 +315,27 @@ if {$eco_from eq "final"} {
     }
   }
 
+  # Repair may shift a standing cell while it sizes its neighbours, so every
+  # standing cell goes back to its 1.0 place before the new cells are legalized.
   proc legalize_new {standing} {
     set locked {}
+    set returned 0
     dict for {name master} $standing {
       set inst [[ord::get_db_block] findInst $name]
       if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"
           && [footprint [[$inst getMaster] getName]] eq [footprint $master]} {
+        lassign [dict get $::standing_places $name] x y orient
+        lassign [$inst getLocation] now_x now_y
+        if {$now_x != $x || $now_y != $y || [$inst getOrient] ne $orient} {
+          $inst setOrient $orient
+          $inst setLocation $x $y
+          incr returned
+        }
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
     }
+    puts "placement: $returned standing cells back at their 1.0 places"
     detailed_placement
     foreach inst $locked {
       $inst setPlacementStatus PLACED
@@ -360,9 +376,55 @@ if {$eco_from eq "final"} {
     return $held
   }
 
-  proc repair_touched {parasitics} {
+  # A standing cell keeps its footprint, so that no standing cell has to move.
+  # Where repair resized one, the old size comes back in the flavour that
+  # repair chose for it.
+  proc keep_footprints {standing} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set restored 0
+    dict for {name master} $standing {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set now [[$inst getMaster] getName]
+      if {[footprint $now] eq [footprint $master]} {
+        continue
+      }
+      regexp {_ASAP7_75t_(L|R|SL)$} $now flavour
+      set back [$db findMaster "[footprint $master]$flavour"]
+      if {$back eq "NULL"} {
+        set back [$db findMaster $master]
+      }
+      $inst swapMaster $back
+      foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+      }
+      incr restored
+    }
+    puts "repair: $restored standing cells back at their own footprint"
+  }
+
+  proc hold_all_standing {standing} {
+    set block [ord::get_db_block]
+    set held {}
+    dict for {name master} $standing {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
+    return $held
+  }
+
+  proc repair_touched {parasitics {standing {}}} {
     set block [ord::get_db_block]
     set held [hold_standing]
+    if {[dict size $standing] > 0} {
+      lappend held {*}[hold_all_standing $standing]
+    }
     set before [count_masters]
     repair_design -slew_margin $::route_slew_margin
     repair_timing -setup -setup_margin $::setup_margin
@@ -400,6 +462,8 @@ if {$eco_from eq "final"} {
   }
 
   repair_touched -placement
+  keep_footprints $standing
+  repair_touched -placement $standing
   legalize_new $standing
   check_placement
   estimate_parasitics -placement
@@ -428,6 +492,8 @@ if {$eco_from eq "final"} {
   # repair on the global routes
   global_route -start_incremental
   repair_touched -global_routing
+  keep_footprints $standing
+  repair_touched -global_routing $standing
   legalize_new $standing
   check_placement
   puts "global route: [unwire_touched] nets rerouted"
@@ -448,6 +514,73 @@ if {$eco_from in {final global}} {
   detailed_route -output_drc $eco_dir/routed/drc.rpt \
     -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
     -verbose 1
+
+  # hold after routing
+  # New wires beside the clock trunk's leaf_0 net add about 4 fF to it, so
+  # every register below it is clocked about 1 ps later than in 1.0, and two
+  # shift-mode hold paths at FF fell under the 1.0 margin. Timing with both
+  # corners in one session reads hold at FF several picoseconds off, so the
+  # endpoints come from a sign-off run and are listed in eco/hold_pins.txt.
+  # Each gets a delay cell in front of it, and the new nets are routed in a
+  # second incremental pass.
+  set hold_pins {}
+  set channel [open $project_dir/eco/hold_pins.txt]
+  foreach line [split [read $channel] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} {
+      lappend hold_pins $line
+    }
+  }
+  close $channel
+  set before [count_masters]
+  global_route -start_incremental
+  set count 0
+  unset_dont_use $hold_delay_cells
+  foreach name $hold_pins {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+      error "hold: $name is not one pin"
+    }
+    insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -buffer_name eco11_hold_$count -net_name eco11_hold_$count
+    incr count
+  }
+  set_dont_use $hold_delay_cells
+  set hold_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend hold_cells $inst
+    }
+  }
+  puts "hold after routing: [llength $hold_cells] delay cells added"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  foreach inst $hold_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        touch $net
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  global_route -end_incremental
+  if {[llength $hold_cells] > 0} {
+    detailed_route -output_drc $eco_dir/routed/drc_hold.rpt \
+      -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+      -verbose 1
+  }
   check_antennas -report_file $eco_dir/routed/antenna.rpt
   filler_placement $fill_cells
   global_connect

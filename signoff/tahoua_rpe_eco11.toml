@@ -1,6 +1,7 @@
 # Release 1.1: the drain skip laid onto the 1.0 final layout as a functional ECO.
 # The sources are the 1.0 ones with eco/*.patch applied, under build/eco11/src.
-include = "signoff/tahoua_rpe.limits.toml"
+# The cells that the ECO removed are listed, one by one, in a generated file.
+include = ["signoff/tahoua_rpe.limits.toml", "signoff/tahoua_rpe_eco11.swept.toml"]
 name = "tahoua_rpe-eco11"
 design = "build/eco11/src/design.json"
 # The shift-mode audit at SS takes about 70 minutes at 84,000 cells, past the
@@ -32,6 +33,12 @@ max = 5
 [[goal]]
 figure = "bench_beat_latency_cycles"
 max = 11
+
+# The copied cones of the changed registers (2,485 cells in the plan) and
+# their repair, which buffers their inputs and long wires
+[[goal]]
+figure = "cells_added"
+max = 3600
 
 # hold in shift mode at FF no worse than in 1.0 (run r13)
 [[goal]]
@@ -85,3 +92,8 @@ output_ns = [0.0, 0.625]
 [power]
 sources.VDD = [["M9", 22.36, 38.56], ["M9", 70.96, 38.56], ["M9", 119.56, 38.56], ["M9", 168.16, 38.56], ["M9", 216.76, 38.56], ["M9", 22.36, 87.16], ["M9", 70.96, 87.16], ["M9", 119.56, 87.16], ["M9", 168.16, 87.16], ["M9", 216.76, 87.16], ["M9", 22.36, 135.76], ["M9", 70.96, 135.76], ["M9", 119.56, 135.76], ["M9", 168.16, 135.76], ["M9", 216.76, 135.76]]
 sources.VSS = [["M9", 24.96, 41.16], ["M9", 73.56, 41.16], ["M9", 122.16, 41.16], ["M9", 170.76, 41.16], ["M9", 219.36, 41.16], ["M9", 24.96, 89.76], ["M9", 73.56, 89.76], ["M9", 122.16, 89.76], ["M9", 170.76, 89.76], ["M9", 219.36, 89.76], ["M9", 24.96, 138.36], ["M9", 73.56, 138.36], ["M9", 122.16, 138.36], ["M9", 170.76, 138.36], ["M9", 219.36, 138.36]]
+
+# The committed list of removed cells is the one that the ECO run gives.
+[[rebuilt]]
+committed = "signoff/tahoua_rpe_eco11.swept.toml"
+built = "build/eco11/final/swept.toml"
