@@ -104,6 +104,7 @@ eco-own-checks:
 	for check in check-xprop sim-random-start sim-four-state; do \
 	  $(ECO_ON_SOURCES) $$check || failed=1; \
 	done; \
+	$(MAKE) --no-print-directory eco-bench-on-release eco-skip-faults || failed=1; \
 	for check in check-scan check-clock-tree; do \
 	  $(ECO_LAYOUT_CHECKS) $$check || failed=1; \
 	done; \
@@ -139,3 +140,19 @@ eco-equivalence: $(ECO_SYNTH)
 	test -f $(ECO_DIR)/edit/$(TOP).v
 	$(MAKE) --no-print-directory BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" PLACED_NETLIST=$(ECO_DIR)/edit/$(TOP).v \
 	  -o $(place_db) -o $(ECO_DIR)/synth/done equivalence
+
+# The 1.1 bench on the 1.0 RTL: the drain skip cases of the late run must fail
+# there, in both simulators, and every other run must pass.
+.PHONY: eco-bench-on-release
+eco-bench-on-release: $(ECO_DESIGN)
+	mkdir -p $(ECO_DIR)/release_rtl
+	! $(MAKE) --no-print-directory SIM_DIR=$(ECO_DIR)/release_rtl/sim BENCH_FILES="$(ECO_BENCH)" sim \
+	  > $(ECO_DIR)/release_rtl/sim.log 2>&1
+	grep -qx 'bench: 11 passed, 1 failed' $(ECO_DIR)/release_rtl/sim.log
+	grep -qx 'FAIL test=late (see $(ECO_DIR)/release_rtl/sim/test=late.log)' $(ECO_DIR)/release_rtl/sim.log
+	grep -E '^(NOTE lag|FIGURE lag)' $(ECO_DIR)/release_rtl/sim/test=late.log
+	! $(MAKE) --no-print-directory CHECKS_DIR=$(ECO_DIR)/release_rtl/checks BENCH_FILES="$(ECO_BENCH)" \
+	  BENCH4_TESTS=+test=late sim-four-state > $(ECO_DIR)/release_rtl/four_state.log 2>&1
+	grep -qx 'four-state bench: 0 passed, 1 failed' $(ECO_DIR)/release_rtl/four_state.log
+	grep -h -E '^(NOTE lag|FIGURE lag)' $(ECO_DIR)/release_rtl/checks/bench4/*.log
+	echo "1.1 bench on the 1.0 RTL: the late run fails in both simulators, and the other eleven pass in the bench simulator"
