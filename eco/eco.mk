@@ -64,7 +64,7 @@ eco-function: $(ECO_DESIGN)
 # fan-in cones from the patched synthesis, down to nets that 1.0 already has.
 ECO_FINAL := $(ECO_DIR)/final/$(TOP).odb
 ECO_LAYOUT_INPUTS := $(final_db) $(BUILD)/synth/$(TOP).v $(ECO_SYNTH) scripts/eco_cones.py scripts/eco_removed.py \
-  flow/config.tcl flow/eco11.tcl eco/hold_pins.txt constraints/func.sdc constraints/shift.sdc
+  flow/config.tcl flow/eco11.tcl eco/hold_pins.txt eco/exact_cones.txt constraints/func.sdc constraints/shift.sdc
 
 $(ECO_SYNTH): $(ECO_DESIGN) FORCE
 	$(MAKE) --no-print-directory BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" $@
@@ -76,7 +76,8 @@ $(ECO_FINAL): $(ECO_DIR)/final/inputs.sha
 	rm -rf $(ECO_DIR)/views $(ECO_DIR)/final/$(TOP).gds
 	mkdir -p $(ECO_DIR)/plan $(@D)
 	python3 scripts/eco_cones.py --base $(BUILD)/synth/$(TOP).v --patched $(ECO_SYNTH) \
-	  --final $(BUILD)/final/$(TOP).v --plan $(ECO_DIR)/plan/eco11.plan > $(ECO_DIR)/plan/eco_cones.log 2>&1 \
+	  --final $(BUILD)/final/$(TOP).v --exact eco/exact_cones.txt --plan $(ECO_DIR)/plan/eco11.plan \
+	  > $(ECO_DIR)/plan/eco_cones.log 2>&1 \
 	  || { tail -n 40 $(ECO_DIR)/plan/eco_cones.log; exit 1; }
 	tail -n 12 $(ECO_DIR)/plan/eco_cones.log
 	$(call layout,flow/eco11.tcl,$(@D)/eco11.log) > /dev/null || { tail -n 40 $(@D)/eco11.log; exit 1; }

@@ -450,7 +450,7 @@ class Planner:
             self.standing[value].append(net)
         for names in self.standing.values():
             names.sort(key=lambda net: (self.buffered(net), net))
-        self.resolved = {False: {}, True: {}}
+        self.resolved = collections.defaultdict(dict)
         self.copies = {}
         self.new_instances = []
         self.new_nets = []
@@ -500,21 +500,21 @@ class Planner:
             stack.pop()
         return self.tainted[net]
 
-    def resolve(self, net, whole=False):
+    def resolve(self, net, whole=False, exact=False):
         """Name in the routed design of a patched net, copying its driver where none stands.
 
         In whole mode a signature match counts only outside the taint of new
         functions, so that a cone that the random words cannot tell apart from
         the release is still copied down to logic that stands unchanged.
         """
-        resolved = self.resolved[whole]
+        resolved = self.resolved[(whole, exact)]
         stack = [net]
         while stack:
             current = stack[-1]
             if current in resolved:
                 stack.pop()
                 continue
-            if not whole or (not self.strict and not self.taint(current)):
+            if not exact and (not whole or (not self.strict and not self.taint(current))):
                 value = self.patched_values[current]
                 standing = self.standing.get(value)
                 if standing:
@@ -609,6 +609,9 @@ def main():
                         help="whole cones stop only at registers, ports and macros")
     parser.add_argument("--whole", action="append", default=[],
                         help="registers (glob) whose cones are copied down to untainted logic")
+    parser.add_argument("--exact", default=None,
+                        help="file of registers whose cones are copied exactly, down to registers, "
+                             "ports and macros")
     args = parser.parse_args()
 
     try:
@@ -663,7 +666,20 @@ def main():
             if not matched:
                 raise NetlistError(f"--whole {pattern} matches no register")
             whole |= matched
-        changed = sorted(changed | whole)
+        # Where the two syntheses built the same function in a different form
+        # that the sign-off proof cannot decide, the patched form is copied,
+        # so that both netlists hold the same cone.
+        exact = set()
+        if args.exact:
+            with open(args.exact) as listing:
+                names = [line.strip() for line in listing if line.strip() and not line.startswith("#")]
+            for name in names:
+                matched = {end for end in base_ends if end[0] == name and end[1] not in CLOCK_PINS
+                           and end[1] in ("D", "ENA")}
+                if not matched:
+                    raise NetlistError(f"--exact {name} matches no register input")
+                exact |= matched
+        changed = sorted(changed | whole | exact)
 
         clocks = [end for end in changed if end[1] in CLOCK_PINS]
         if clocks:
@@ -679,7 +695,7 @@ def main():
         planner.strict = args.strict
         moves = []
         for name, pin in changed:
-            target = planner.resolve(patched_ends[(name, pin)], (name, pin) in whole)
+            target = planner.resolve(patched_ends[(name, pin)], (name, pin) in whole, (name, pin) in exact)
             if target != final.instances[name][1][pin]:
                 moves.append((name, pin, target))
     except NetlistError as error:

@@ -34,11 +34,12 @@ max = 5
 figure = "bench_beat_latency_cycles"
 max = 11
 
-# The copied cones of the changed registers (2,485 cells in the plan) and
-# their repair, which buffers their inputs and long wires
+# The copied cones of the changed registers (2,485 cells in the plan), the
+# five CRC cones copied in the patched form for the proof (1,380), and their
+# repair, which buffers their inputs and long wires
 [[goal]]
 figure = "cells_added"
-max = 3600
+max = 5000
 
 # hold in shift mode at FF no worse than in 1.0 (run r13)
 [[goal]]
