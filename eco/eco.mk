@@ -64,7 +64,7 @@ eco-function: $(ECO_DESIGN)
 # fan-in cones from the patched synthesis, down to nets that 1.0 already has.
 ECO_FINAL := $(ECO_DIR)/final/$(TOP).odb
 ECO_LAYOUT_INPUTS := $(final_db) $(BUILD)/synth/$(TOP).v $(ECO_SYNTH) scripts/eco_cones.py scripts/eco_removed.py \
-  flow/config.tcl flow/eco11.tcl eco/hold_pins.txt eco/exact_cones.txt constraints/func.sdc constraints/shift.sdc
+  flow/config.tcl flow/eco11.tcl eco/hold_pins.txt eco/exact_cones.txt eco/clock_swaps.txt constraints/func.sdc constraints/shift.sdc
 
 $(ECO_SYNTH): $(ECO_DESIGN) FORCE
 	$(MAKE) --no-print-directory BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" $@

@@ -90,9 +90,14 @@ proc write_netlist {file} {
 # Nets whose pins change lose their wires before routing; the list is kept
 # beside the databases so that a later start finds it.
 set touched_file $eco_dir/edit/touched_nets.txt
+set clock_root_nets {clk clk_trunk}
 set touched [dict create]
+# Clock nets keep their 1.0 wires. A cell on one keeps its footprint and
+# place, so its wires stay valid, and rerouted clock nets cost up to 3 ps of
+# insertion delay at SS in a first trial.
 proc touch {net} {
-  if {$net ne "NULL"} {
+  if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]
+      && [$net getName] ni $::clock_root_nets} {
     dict set ::touched [$net getName] 1
   }
 }
@@ -590,6 +595,31 @@ if {$eco_from in {final global}} {
     exit
   }
 }
+
+# clock cells in a faster flavour
+# The wiring of the clock nets stays as in 1.0, but new wires beside them add
+# coupling, which took the latest clk sink at SS from 348.5 to 350.9 ps.
+# eco/clock_swaps.txt names the tree cells above those sinks that change to a
+# faster flavour of the same footprint, so that their wires stay valid.
+set channel [open $project_dir/eco/clock_swaps.txt]
+foreach line [split [read $channel] "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string match "#*" $line]} {
+    continue
+  }
+  lassign $line name master_name
+  set inst [$block findInst $name]
+  set master [$db findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "clock swap: $line names no cell or no master"
+  }
+  if {[footprint [[$inst getMaster] getName]] ne [footprint $master_name]} {
+    error "clock swap: $name would change its footprint"
+  }
+  $inst swapMaster $master
+  puts "clock swap: $name to $master_name"
+}
+close $channel
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_timing_corners "routed, extracted"
