@@ -299,3 +299,59 @@ port's driver into every arc.
 
 Every port path ends at a register next to its pin, so no SRAM arc appears in
 the Liberty models, and the typical-only SRAM model does not affect them.
+
+Release 1.1
+===========
+
+Release 1.1 changes the calendar's drain pointer so that a lag left by a
+burst or by ``fetch_ready`` low ends as soon as the buckets ahead of the
+pointer are empty (Tahoua-RPE specification, section Calendar, Skip of an
+empty bucket). Nothing else changes at the ports. Without contention the
+block behaves as 1.0. After contention, fetch requests of buckets that come
+due later go out on time again instead of late by the lag, and descriptors
+bound for a bucket that the pointer skips are placed like those that it
+overtakes on their way in, without the late flag.
+
+The change is a functional ECO on the final layout of 1.0, not a new build.
+The 1.0 layout holds no spare cells, so it is an all-layer ECO: new cells
+are placed in free sites among the standing ones, and the nets that they
+touch are routed again on M1 to M7. Ports, pins, pin order, outline, the
+place and footprint of every standing cell, the clock tree's cells and
+wiring, and the M8 and M9 mesh are unchanged, which the sign-off
+configuration of 1.1 checks against the 1.0 database. One trunk buffer of
+the clock tree, ``clkbuf_3_2__f_clk_trunk``, takes the SLVT flavour of the
+same cell, because new wires beside the trunk added coupling. Scan chains,
+supply connection and bump map are those of 1.0.
+
+Take every view of 1.1 from ``build/eco11/views/`` (``make eco-views``),
+made and read back by the same rules as those of 1.0. The LEF, pin table and
+pin script are byte-identical to those of 1.0. The netlist, SPEF, SDC and Liberty
+views change and must be taken together.
+
+The insertion delays of 1.1 below come from the clock tree check on the ECO
+layout with its sign-off parasitics (run r15). The latest ``clk`` sink at SS
+is 348.8 ps (348.5 ps in 1.0) and the means moved by less than 2.5 ps, so a
+chip balanced to 1.0 needs no change.
+
+.. table:: Release 1.1, functional mode, run r15
+
+   ======  ============  ========  =========  ========  =========
+   Corner  Clock         Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
+   ======  ============  ========  =========  ========  =========
+   SS      ``clk``       302.2     322.1      348.8     46.5
+   SS      ``clk_ctrl``  363.0     364.8      366.5     3.5
+   TT      ``clk``       230.0     245.6      265.0     35.0
+   TT      ``clk_ctrl``  257.9     259.5      260.8     3.0
+   FF      ``clk``       187.0     203.7      223.6     36.6
+   FF      ``clk_ctrl``  198.8     200.4      201.6     2.8
+   ======  ============  ========  =========  ========  =========
+
+.. table:: Release 1.1, shift mode, run r15
+
+   ======  ============  ========  =========  ========  =========
+   Corner  Clock         Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
+   ======  ============  ========  =========  ========  =========
+   SS      ``clk``       302.2     321.8      348.8     46.5
+   TT      ``clk``       227.9     244.9      265.0     37.1
+   FF      ``clk``       178.8     202.7      223.6     44.8
+   ======  ============  ========  =========  ========  =========

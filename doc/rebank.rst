@@ -32,27 +32,30 @@ Read-path slack
 ===============
 
 The slack runs from each macro's clock pin to its read data register, at SS
-in functional mode, on the final layout of run r13 with its sign-off
-parasitics (``make macro-paths``). It rests on the typical-only SRAM model
-with a 10% derate, so every figure is an estimate. The address inputs have
-227 to 466 ps of setup slack in the same run.
+in functional mode, on the final layout of run r13 (release 1.0) and on the
+ECO layout of release 1.1, each with its sign-off parasitics (``make
+macro-paths``, for 1.1 on the parasitics of the sign-off check of that layout
+in run r15). It rests on the typical-only SRAM model with a 10% derate, so
+every figure is an estimate. The address inputs have 227 to 466 ps of setup
+slack in 1.0 and 203 to 466 ps in 1.1, where new logic of the drain skip
+lies beside the calendar banks' address paths.
 
-====================  =======================================  ==========
-Macro                 Use                                      Slack (ps)
-====================  =======================================  ==========
-``g_bank[0]``         Calendar row 0 (even buckets), column 0  821.0
-``g_bank[1]``         Calendar row 0, column 1                 821.5
-``g_bank[2]``         Calendar row 0, column 2                 818.1
-``g_bank[3]``         Calendar row 0, column 3                 817.8
-``g_bank[4]``         Calendar row 1 (odd buckets), column 0   855.2
-``g_bank[5]``         Calendar row 1, column 1                 840.2
-``g_bank[6]``         Calendar row 1, column 2                 838.2
-``g_bank[7]``         Calendar row 1, column 3                 853.3
-flow pair 0, half 0   Flows 0 to 255, entry bits 63:0          780.6
-flow pair 0, half 1   Flows 0 to 255, entry bits 127:64        793.1
-flow pair 1, half 0   Flows 256 to 511, entry bits 63:0        836.5
-flow pair 1, half 1   Flows 256 to 511, entry bits 127:64      844.8
-====================  =======================================  ==========
+====================  =======================================  ==========  ==========
+Macro                 Use                                      1.0 (ps)    1.1 (ps)
+====================  =======================================  ==========  ==========
+``g_bank[0]``         Calendar row 0 (even buckets), column 0  821.0       821.1
+``g_bank[1]``         Calendar row 0, column 1                 821.5       821.5
+``g_bank[2]``         Calendar row 0, column 2                 818.1       814.2
+``g_bank[3]``         Calendar row 0, column 3                 817.8       812.8
+``g_bank[4]``         Calendar row 1 (odd buckets), column 0   855.2       855.2
+``g_bank[5]``         Calendar row 1, column 1                 840.2       846.6
+``g_bank[6]``         Calendar row 1, column 2                 838.2       832.2
+``g_bank[7]``         Calendar row 1, column 3                 853.3       847.5
+flow pair 0, half 0   Flows 0 to 255, entry bits 63:0          780.6       780.0
+flow pair 0, half 1   Flows 0 to 255, entry bits 127:64        793.1       792.4
+flow pair 1, half 0   Flows 256 to 511, entry bits 63:0        836.5       836.5
+flow pair 1, half 1   Flows 256 to 511, entry bits 127:64      844.8       844.8
+====================  =======================================  ==========  ==========
 
 ``g_bank[N]`` stands for ``u_calendar.g_bank[N].u_bank.u_sram.u_macro``, and
 a flow table macro is ``u_rewriter.u_head.g_context[N].u_sram.u_macro`` with

@@ -82,7 +82,8 @@ $(ECO_FINAL): $(ECO_DIR)/final/inputs.sha
 	tail -n 12 $(ECO_DIR)/plan/eco_cones.log
 	$(call layout,flow/eco11.tcl,$(@D)/eco11.log) > /dev/null || { tail -n 40 $(@D)/eco11.log; exit 1; }
 	grep -E '^(edit|placement|repair|global route|hold)' $(@D)/eco11.log
-	python3 scripts/eco_removed.py --start $(BUILD)/final/$(TOP).def --final $(@D)/$(TOP).def --out $(@D)/swept.toml
+	python3 scripts/eco_removed.py --start $(BUILD)/final/$(TOP).def --final $(@D)/$(TOP).def \
+	  --swaps eco/clock_swaps.txt --out $(@D)/swept.toml
 
 # GDS and hand-off views of 1.1, by the same rules as those of 1.0
 ECO_ON_LAYOUT = BUILD_DIR=$(abspath $(ECO_DIR)) $(MAKE) --no-print-directory BUILD=$(ECO_DIR) -o $(ECO_FINAL)

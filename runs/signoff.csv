@@ -18,3 +18,23 @@ tahoua_rpe,setup_slack_ns,0.131156
 tahoua_rpe,synth_cells,71691
 tahoua_rpe,timed_endpoints,94550
 tahoua_rpe,wire_length_um,622948
+tahoua_rpe-eco11,bench_beat_latency_cycles,11
+tahoua_rpe-eco11,bench_beat_per_kcycle,1000
+tahoua_rpe-eco11,bench_cycles,5249
+tahoua_rpe-eco11,bench_due_to_fetch_cycles,5
+tahoua_rpe-eco11,bench_fetch_per_kcycle,800
+tahoua_rpe-eco11,bench_insert_per_kcycle,800
+tahoua_rpe-eco11,bench_lag_due_to_fetch_cycles,5
+tahoua_rpe-eco11,cell_area_um2,13608.6
+tahoua_rpe-eco11,core_area_um2,39410.7
+tahoua_rpe-eco11,die_area_um2,41155.1
+tahoua_rpe-eco11,excepted_endpoints,8
+tahoua_rpe-eco11,exceptions,7
+tahoua_rpe-eco11,hold_slack_ns,0.002524
+tahoua_rpe-eco11,max_delays_ns,1.25
+tahoua_rpe-eco11,period_ns,1.25
+tahoua_rpe-eco11,power_mw,55.2482
+tahoua_rpe-eco11,setup_slack_ns,0.064993
+tahoua_rpe-eco11,synth_cells,72517
+tahoua_rpe-eco11,timed_endpoints,94550
+tahoua_rpe-eco11,wire_length_um,701983
