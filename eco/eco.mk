@@ -158,3 +158,16 @@ eco-bench-on-release: $(ECO_DESIGN)
 	grep -qx 'four-state bench: 0 passed, 1 failed' $(ECO_DIR)/release_rtl/four_state.log
 	grep -h -E '^(NOTE lag|FIGURE lag)' $(ECO_DIR)/release_rtl/checks/bench4/*.log
 	echo "1.1 bench on the 1.0 RTL: the late run fails in both simulators, and the other eleven pass in the bench simulator"
+
+# Worst setup (SS) and hold (FF) paths through the ECO's new cells, with the
+# parasitics of the last sign-off run of 1.1
+.PHONY: eco-paths
+eco-paths:
+	mkdir -p $(ECO_DIR)/checks
+	for run in func,SS func,FF shift,FF; do \
+	  mode=$${run%,*}; corner=$${run#*,}; log=$(ECO_DIR)/checks/eco_paths_$${mode}_$$corner.log; \
+	  ECO_PATHS_MODE=$$mode ECO_PATHS_CORNER=$$corner ECO_PATHS_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/$$corner.spef \
+	    timeout $(CHECK_TIMEOUT_S) laypnr -no_init -no_splash -exit -threads $(CHECK_THREADS) -log $$log \
+	    scripts/report_eco_paths.tcl > /dev/null 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	  grep -E '^(eco paths|Startpoint|Endpoint)|slack \(' $$log; \
+	done
