@@ -167,7 +167,7 @@ eco-paths:
 	for run in func,SS func,FF shift,FF; do \
 	  mode=$${run%,*}; corner=$${run#*,}; log=$(ECO_DIR)/checks/eco_paths_$${mode}_$$corner.log; \
 	  ECO_PATHS_MODE=$$mode ECO_PATHS_CORNER=$$corner ECO_PATHS_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/$$corner.spef \
-	    timeout $(CHECK_TIMEOUT_S) laypnr -no_init -no_splash -exit -threads $(CHECK_THREADS) -log $$log \
-	    scripts/report_eco_paths.tcl > /dev/null 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	    timeout $(CHECK_TIMEOUT_S) $(call layout,scripts/report_eco_paths.tcl,$$log) > /dev/null 2>&1 \
+	    || { tail -n 20 $$log; exit 1; }; \
 	  grep -E '^(eco paths|Startpoint|Endpoint)|slack \(' $$log; \
 	done
