@@ -171,3 +171,12 @@ eco-paths:
 	    || { tail -n 20 $$log; exit 1; }; \
 	  grep -E '^(eco paths|Startpoint|Endpoint)|slack \(' $$log; \
 	done
+
+# Pictures of 1.1 for runs/: the layout, and a map of the cells that the ECO
+# added (red) and removed (blue) over the standing ones (grey)
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL)
+	PICTURE_DEF=$(ECO_DIR)/final/$(TOP).def PICTURE_FILE=$(ECO_DIR)/final/$(TOP)_eco11.png PICTURE_WIDTH=1000 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+	python3 scripts/eco_map.py --start $(BUILD)/final/$(TOP).def --final $(ECO_DIR)/final/$(TOP).def \
+	  --out $(ECO_DIR)/final/$(TOP)_eco11_map.png
