@@ -52,13 +52,17 @@ the same cell (``eco/clock_swaps.txt``), which brought the latest sink to
 The final layout of commit ``15afe24`` was checked by group, since a whole
 run takes 95 minutes (``--only`` runs with outputs of their own)::
 
-    PASS  frozen       10 of 10 items passed (after the exception above)
+    FAIL  frozen       9 of 10 items passed, 219 s
+            fail clock_tree: 1 changes: clkbuf_3_2__f_clk_trunk (was
+            BUFx12f_ASAP7_75t_L ..., is BUFx12f_ASAP7_75t_SL ...)
     PASS  equiv        6 of 6 items passed, 403 s
     PASS  slack        36 of 36 items passed, 616 s
     figures: cell_area_um2=13609 setup_slack_ns=0.064993 hold_slack_ns=0.002524
 
 and its figures of slack, placement, routing and power were recorded over
-r15's (``--record --only``). Clock tree check on that layout with its
+r15's (``--record --only``), which moved the wire length by 2.9%, past the
+record check's 2%. The swapped buffer was added to the except list after
+that run, and the frozen check with it is part of r16. Clock tree check on that layout with its
 sign-off parasitics: pass in both modes at SS, TT and FF, ``clk`` 302.2 to
 348.8 ps with 46.5 ps of skew at SS. The ECO stage gave the same DEF twice
 (md5 ``de4db862f5d31e30d6494e79961ae3fb``), from the start and from its
