@@ -71,7 +71,7 @@ saved routed database.
 =======================================  ================  ================
 Figure                                   first layout      final layout
 =======================================  ================  ================
-cells added / removed                    3,348 / 1,473     4,396 / 1,654
+cells added / removed                    3,348 / 1,473     4,287 / 1,654
 standing cells moved                     845, then 0       0
 setup, func SS                           +50.4 ps          +65.0 ps
 hold, shift FF                           +2.7 ps           +2.5 ps

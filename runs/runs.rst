@@ -24,7 +24,7 @@ r12   sized SRAM gates, recorded         c502c89   sign-off     +74.2   0      +
 r13   calendar fix R37, make signoff     1f10996   sign-off     +131.2  0      +1.7   -         0    13,289 um2
 r14   release 1.0, make signoff          e57621f   sign-off     +131.2  0      +1.7   -         0    13,289 um2
 r15   1.1 ECO trials, record             edcbbeb   sign-off     +65.0   0      +2.5   -         0    13,609 um2
-r16   release 1.1, make signoff          edcbbeb   sign-off     -       -      -      -         -    -
+r16   release 1.1, make signoff          edcbbeb   sign-off     +65.0   0      +2.5   -         0    13,609 um2
 ====  =================================  ========  ===========  ======  =====  =====  ========  ===  ===========
 
 r11 is the last whole run with SIGNOFF PASS (every check, the static drop at
@@ -45,6 +45,7 @@ r15 is the functional ECO of release 1.1 on the 1.0 layout: a whole
 sign-off with ``--record`` of a first ECO layout, which found five undecided
 equivalence points, and sign-off runs by group of the final ECO layout,
 whose figures of slack, placement, routing and power were recorded. The row
-gives the final layout. r16 is the ``make signoff`` of release 1.1 from a clean
-checkout, which rebuilt 1.0, applied the ECO and judges both, 1.1 with the
-release bars. Its record says where it stands.
+gives the final layout. r16 is release 1.1: a ``make signoff`` from a clean checkout, which rebuilt
+1.0 byte for byte, applied the ECO and signed off both, 1.1 with the release
+bars (in a second attempt on the same build, after the first was killed for
+want of memory).
