@@ -87,5 +87,8 @@ corner a session (``make eco-paths``)::
 
 The setup path is the intake offset of the skip, from the drain pointer
 through the new two-bucket step. The hold paths run through the delay cell
-in front of ``scale_q[94]``. Not run in r16: a CI trial of ``.ci/run`` on
-this commit, and ``make check-views-cases`` on the views of 1.1.
+in front of ``scale_q[94]``. After r16, a CI trial of ``.ci/run`` on commit ``7a9a106``
+(which adds only documents, records and report targets to ``edcbbeb``), in
+a fresh clone with an empty build folder and an empty HOME, took 6 minutes:
+12 passed, 0 failed, the function checks of 1.1 among them. Not run:
+``make check-views-cases`` on the views of 1.1.
