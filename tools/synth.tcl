@@ -52,7 +52,13 @@ set_design_rules -same_polarity
 set_thread_count $env(SYNTH_THREADS)
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
-synthesize -stages $out_dir/stages
+# A speed grade asks for speed beside its clock (SYNTH_FOR_SPEED=1): a longer
+# search, and a build that does not stop once the clock is met.
+set synth_options {}
+if {[info exists env(SYNTH_FOR_SPEED)] && $env(SYNTH_FOR_SPEED) eq "1"} {
+  set synth_options {-effort high -goal speed}
+}
+synthesize {*}$synth_options -stages $out_dir/stages
 
 # results
 write_netlist $out_dir/$top.v

@@ -2,6 +2,8 @@
 # Included by the top Makefile, which gives BUILD, TOP, RTL_FILES and REWRITE_BYTES.
 
 SYNTH_THREADS ?= 4
+# 1 for a speed grade: synthesis searches longer and builds for speed beside the clock
+SYNTH_FOR_SPEED ?=
 LAYOUT_THREADS ?= 8
 CHECK_THREADS ?= 4
 PROOF_THREADS ?= 4
@@ -19,8 +21,8 @@ define run_synthesis
 	mkdir -p $(SYNTH_RUN)
 	printf '%s\n' $(RTL_FILES) > $(SYNTH_RUN)/sources.txt
 	SYNTH_OUT=$(SYNTH_RUN) SYNTH_TOP=$(TOP) SYNTH_SOURCES=$(SYNTH_RUN)/sources.txt \
-	SYNTH_SDC=constraints/func.sdc MEMORY_LIST=$(BUILD)/setup/memories.tcl \
-	REWRITE_BYTES=$(REWRITE_BYTES) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_SDC=$(FUNC_SDC) MEMORY_LIST=$(BUILD)/setup/memories.tcl \
+	REWRITE_BYTES=$(REWRITE_BYTES) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_FOR_SPEED=$(SYNTH_FOR_SPEED) \
 	  gatesyn tools/synth.tcl > $(SYNTH_RUN)/synth.log 2>&1 \
 	  || { tail -n 40 $(SYNTH_RUN)/synth.log; exit 1; }
 	grep -E '^Note: \[(FLOW-040|FLOW-042|PROOF-001)\]' $(SYNTH_RUN)/synth.log || true
