@@ -26,6 +26,8 @@ BENCH_FILES := $(shell jq -r '.bench.files[]' design.json)
 BENCH_TIMESCALE := $(shell jq -r '.bench.timescale' design.json)
 BENCH_PERIOD := $(shell jq -r '.clocks[0].period_ns' design.json)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+# The functional constraints; a speed grade names its own.
+FUNC_SDC ?= constraints/func.sdc
 
 .PHONY: all setup synth sim ci signoff clean FORCE
 all: synth final views
@@ -34,6 +36,7 @@ include flow/stages.mk
 include tools/tools.mk
 include tools/checks.mk
 include eco/eco.mk
+include grade/grade.mk
 
 # A stage runs again only when the content of its inputs changes. Its stamp holds
 # a hash of them and is rewritten only when that hash differs, so make sees an
@@ -57,11 +60,11 @@ $(BUILD)/setup/memories.tcl: $(BUILD)/setup/inputs.sha
 setup: $(BUILD)/setup/memories.tcl
 
 # synthesis
-SYNTH_INPUTS := design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk \
+SYNTH_INPUTS := design.json $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk \
   $(BUILD)/setup/memories.tcl
 
 $(BUILD)/synth/inputs.sha: $(SYNTH_INPUTS) FORCE
-	$(call stamp,$(SYNTH_VERSION) REWRITE_BYTES=$(REWRITE_BYTES),$(SYNTH_INPUTS))
+	$(call stamp,$(SYNTH_VERSION) REWRITE_BYTES=$(REWRITE_BYTES)$(if $(SYNTH_FOR_SPEED), SYNTH_FOR_SPEED=$(SYNTH_FOR_SPEED)),$(SYNTH_INPUTS))
 
 $(BUILD)/synth/done: $(BUILD)/synth/inputs.sha
 	$(run_synthesis)
@@ -218,25 +221,58 @@ ci: $(ECO_DESIGN)
 	[ $$failed = 0 ]
 
 # sign-off: every level from a clean checkout to GDS, then the command and our own checks
-# Release 1.0 and the 1.1 ECO are judged side by side, 1.1 with the release
-# bars. Every check runs even after one fails, and the target fails at the end.
+# Release 1.0, the 1.1 ECO and the 1 GHz grade (1.2) are judged one after the
+# other, 1.1 and 1.2 with the release bars: one sign-off at a time, since a
+# sign-off of this design takes most of the machine's memory (two side by side
+# ran it out). Each release's own checks run beside its sign-off. Every check
+# runs even after one fails, and the target fails at the end. Each sign-off's
+# peak memory and time are in build/signoff-RELEASE.mem.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_JOBS ?= 6
+RELEASES := 1.0 1.1 1.2
 
-signoff: all eco eco-views
+# $(call judge,RELEASE,CONFIG AND FLAGS,OWN CHECKS,CLOCK TREE CHECK)
+# The clock tree check reads the parasitics that the sign-off writes, so it runs
+# once the sign-off has ended.
+define judge
 	failed=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/signoff-1.0.log 2>&1 & base_job=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --release $(ECO_SIGNOFF_FLAGS) > $(BUILD)/signoff-1.1.log 2>&1 & eco_job=$$!; \
+	scripts/peak_memory.sh $(BUILD)/signoff-$(1).mem signoff run $(2) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff-$(1).log 2>&1 & job=$$!; \
+	$(MAKE) --no-print-directory $(3) > $(BUILD)/own-checks-$(1).log 2>&1 || failed=1; \
+	wait $$job || failed=1; \
+	$(MAKE) --no-print-directory $(4) >> $(BUILD)/own-checks-$(1).log 2>&1 || failed=1; \
+	cat $(BUILD)/signoff-$(1).log $(BUILD)/own-checks-$(1).log; \
+	echo "release $(1): own checks $$([ $$failed = 0 ] && echo pass || echo FAIL), sign-off $$(cat $(BUILD)/signoff-$(1).mem)"; \
+	[ $$failed = 0 ]
+endef
+
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 own-checks
+signoff-1.0: all
+	$(call judge,1.0,$(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS),own-checks,check-clock-tree)
+
+signoff-1.1: eco eco-views
+	$(call judge,1.1,$(ECO_SIGNOFF_CONFIG) --release $(ECO_SIGNOFF_FLAGS),eco-checks,eco-clock-tree)
+
+signoff-1.2: grade-final grade-views
+	$(call judge,1.2,$(GRADE_SIGNOFF_CONFIG) --release $(GRADE_SIGNOFF_FLAGS),grade-checks,grade-clock-tree)
+
+# Own checks of 1.0 but the clock tree's (check-clock-tree), which reads the
+# parasitics of its sign-off
+own-checks:
+	failed=0; \
 	for check in check-memories check-floorplan check-xprop check-scan sim-random-start sim-four-state; do \
 	  $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
 	tclsh scripts/cell_report.tcl --max-slvt-percent 32 $(BUILD)/final/$(TOP).v | grep -E 'SLVT' || failed=1; \
-	wait $$base_job || failed=1; \
-	cat $(BUILD)/signoff-1.0.log; \
-	$(MAKE) --no-print-directory check-clock-tree || failed=1; \
-	wait $$eco_job || failed=1; \
-	cat $(BUILD)/signoff-1.1.log; \
-	$(MAKE) --no-print-directory eco-own-checks || failed=1; \
+	[ $$failed = 0 ]
+
+signoff: all eco eco-views grade-final grade-views
+	failed=0; \
+	for release in $(RELEASES); do \
+	  $(MAKE) --no-print-directory signoff-$$release || failed=1; \
+	done; \
+	for release in $(RELEASES); do echo "release $$release: $$(cat $(BUILD)/signoff-$$release.mem)"; done; \
 	[ $$failed = 0 ]
 
 clean:

@@ -100,18 +100,26 @@ eco-views: eco
 ECO_LAYOUT_CHECKS = $(ECO_ON_SOURCES) SCAN_NETLIST=$(ECO_DIR)/final/$(TOP).v CLOCK_DB=$(ECO_FINAL) \
   CLOCK_SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics
 
-.PHONY: eco-own-checks
+# (eco-checks, and eco-clock-tree on the parasitics of the 1.1 sign-off)
+.PHONY: eco-own-checks eco-checks eco-clock-tree
 eco-own-checks:
+	failed=0; \
+	$(MAKE) --no-print-directory eco-checks || failed=1; \
+	$(MAKE) --no-print-directory eco-clock-tree || failed=1; \
+	[ $$failed = 0 ]
+
+eco-checks:
 	failed=0; \
 	for check in check-xprop sim-random-start sim-four-state; do \
 	  $(ECO_ON_SOURCES) $$check || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory eco-bench-on-release eco-skip-faults || failed=1; \
-	for check in check-scan check-clock-tree; do \
-	  $(ECO_LAYOUT_CHECKS) $$check || failed=1; \
-	done; \
+	$(ECO_LAYOUT_CHECKS) check-scan || failed=1; \
 	tclsh scripts/cell_report.tcl --max-slvt-percent 32 $(ECO_DIR)/final/$(TOP).v | grep -E 'SLVT' || failed=1; \
 	[ $$failed = 0 ]
+
+eco-clock-tree:
+	$(ECO_LAYOUT_CHECKS) check-clock-tree
 
 # Each broken drain skip of tests/cases/drain_skip must fail the late run.
 ECO_SKIP_FAULTS := $(basename $(notdir $(wildcard tests/cases/drain_skip/*.patch)))

@@ -155,3 +155,10 @@ set scan_enable_port scan_en
 set scan_enable_leaf_cell BUFx4_ASAP7_75t_R
 set scan_enable_trunk_cell BUFx12f_ASAP7_75t_R
 set scan_enable_leaf_fanout 32
+
+# A speed grade's settings over the ones above, from the file that SETTINGS_FILE
+# names (the 1 GHz grade's is grade/settings.tcl); the 800 MHz block has none.
+set settings_file [setting_from_env SETTINGS_FILE ""]
+if {$settings_file ne ""} {
+  source $settings_file
+}

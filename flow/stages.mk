@@ -4,22 +4,22 @@
 # before, so a change reruns only the stages after it. The recipes that run the
 # router on each stage's script are in tools/tools.mk.
 
-layout_netlist := build/synth/tahoua_rpe.v
-floorplan_db := build/floorplan/tahoua_rpe.odb
-place_db := build/place/tahoua_rpe.odb
-cts_db := build/cts/tahoua_rpe.odb
-route_db := build/route/tahoua_rpe.odb
-eco_db := build/eco/tahoua_rpe.odb
+layout_netlist := $(BUILD)/synth/tahoua_rpe.v
+floorplan_db := $(BUILD)/floorplan/tahoua_rpe.odb
+place_db := $(BUILD)/place/tahoua_rpe.odb
+cts_db := $(BUILD)/cts/tahoua_rpe.odb
+route_db := $(BUILD)/route/tahoua_rpe.odb
+eco_db := $(BUILD)/eco/tahoua_rpe.odb
 final_db := $(BUILD)/final/tahoua_rpe.odb
 final_gds := $(BUILD)/final/tahoua_rpe.gds
 
-floorplan_scripts := flow/config.tcl flow/netlist.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+floorplan_scripts := flow/config.tcl $(FLOW_SETTINGS) flow/netlist.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/pdn.tcl
-place_scripts := flow/config.tcl flow/netlist.tcl flow/place.tcl flow/scan_stitch.tcl
-cts_scripts := flow/config.tcl flow/cts.tcl
-route_scripts := flow/config.tcl flow/route.tcl
-eco_scripts := flow/config.tcl flow/eco.tcl
-finish_scripts := flow/config.tcl flow/finish.tcl
+place_scripts := flow/config.tcl $(FLOW_SETTINGS) flow/netlist.tcl flow/place.tcl flow/scan_stitch.tcl
+cts_scripts := flow/config.tcl $(FLOW_SETTINGS) flow/cts.tcl
+route_scripts := flow/config.tcl $(FLOW_SETTINGS) flow/route.tcl
+eco_scripts := flow/config.tcl $(FLOW_SETTINGS) flow/eco.tcl
+finish_scripts := flow/config.tcl $(FLOW_SETTINGS) flow/finish.tcl
 
 # The final layout is the routed one, or with FINAL_FROM=eco the one after the ECO.
 FINAL_FROM ?= route
@@ -27,31 +27,31 @@ FINAL_FROM ?= route
 # A stage runs again only when the content of its inputs changes: its stamp holds a hash
 # of them and is rewritten only when that hash differs (stamp in the Makefile).
 floorplan_inputs := $(layout_netlist) $(floorplan_scripts)
-place_inputs := $(floorplan_db) constraints/func.sdc $(place_scripts)
-cts_inputs := $(place_db) constraints/func.sdc constraints/shift.sdc $(cts_scripts)
-route_inputs := $(cts_db) constraints/func.sdc $(route_scripts)
-eco_inputs := $(route_db) constraints/func.sdc $(eco_scripts) $(wildcard $(ECO_SPEF_DIR)/*.spef)
-final_inputs := build/$(FINAL_FROM)/tahoua_rpe.odb $(finish_scripts)
+place_inputs := $(floorplan_db) $(FUNC_SDC) $(place_scripts)
+cts_inputs := $(place_db) $(FUNC_SDC) constraints/shift.sdc $(cts_scripts)
+route_inputs := $(cts_db) $(FUNC_SDC) $(route_scripts)
+eco_inputs := $(route_db) $(FUNC_SDC) $(eco_scripts) $(wildcard $(ECO_SPEF_DIR)/*.spef)
+final_inputs := $(BUILD)/$(FINAL_FROM)/tahoua_rpe.odb $(finish_scripts)
 
-build/floorplan/inputs.sha: $(floorplan_inputs) FORCE
+$(BUILD)/floorplan/inputs.sha: $(floorplan_inputs) FORCE
 	$(call stamp,floorplan,$(floorplan_inputs))
-build/place/inputs.sha: $(place_inputs) FORCE
+$(BUILD)/place/inputs.sha: $(place_inputs) FORCE
 	$(call stamp,place,$(place_inputs))
-build/cts/inputs.sha: $(cts_inputs) FORCE
+$(BUILD)/cts/inputs.sha: $(cts_inputs) FORCE
 	$(call stamp,cts,$(cts_inputs))
-build/route/inputs.sha: $(route_inputs) FORCE
+$(BUILD)/route/inputs.sha: $(route_inputs) FORCE
 	$(call stamp,route,$(route_inputs))
-build/eco/inputs.sha: $(eco_inputs) FORCE
+$(BUILD)/eco/inputs.sha: $(eco_inputs) FORCE
 	$(call stamp,eco,$(eco_inputs))
-build/final/inputs.sha: $(final_inputs) FORCE
+$(BUILD)/final/inputs.sha: $(final_inputs) FORCE
 	$(call stamp,final $(FINAL_FROM),$(final_inputs))
 
-$(floorplan_db): build/floorplan/inputs.sha
-$(place_db): build/place/inputs.sha
-$(cts_db): build/cts/inputs.sha
-$(route_db): build/route/inputs.sha
-$(eco_db): build/eco/inputs.sha
-$(final_db): build/final/inputs.sha
+$(floorplan_db): $(BUILD)/floorplan/inputs.sha
+$(place_db): $(BUILD)/place/inputs.sha
+$(cts_db): $(BUILD)/cts/inputs.sha
+$(route_db): $(BUILD)/route/inputs.sha
+$(eco_db): $(BUILD)/eco/inputs.sha
+$(final_db): $(BUILD)/final/inputs.sha
 
 .PHONY: floorplan place cts route eco final check-floorplan layout-picture
 floorplan: $(floorplan_db)
@@ -111,7 +111,7 @@ $(views_dir)/tahoua_rpe.gds: $(final_gds)
 
 # The netlist holds the scan chains, and the pin order is the floorplan stage's,
 # which every later stage keeps.
-view_pins ?= build/floorplan/tahoua_rpe.pins.tcl
+view_pins ?= $(BUILD)/floorplan/tahoua_rpe.pins.tcl
 
 $(views_dir)/tahoua_rpe.v: $(final_db)
 	mkdir -p $(@D)
