@@ -180,7 +180,8 @@ check-placed: $(place_db)
 	done
 
 # continuous integration
-# The function checks of 1.0 and of the 1.1 sources run beside the flow to placement. Once placement fails, the
+# The function checks of 1.0, of the 1.1 sources and of the 1 GHz grade's sources
+# run beside the flow to placement. Once placement fails, the
 # steps that read it are counted as failed without running.
 CI_DIR := $(BUILD)/ci
 CI_STEPS := place check-placed equivalence early check-floorplan check-cells
@@ -193,7 +194,7 @@ function:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/signoff-early
 
-ci: $(ECO_DESIGN)
+ci: $(ECO_DESIGN) $(GRADE_DESIGN)
 	mkdir -p $(CI_DIR)
 	passed=0; failed=0; \
 	report() { \
@@ -202,6 +203,7 @@ ci: $(ECO_DESIGN)
 	}; \
 	( $(MAKE) --no-print-directory function > $(CI_DIR)/function.log 2>&1 ) & function_job=$$!; \
 	( $(MAKE) --no-print-directory eco-function > $(CI_DIR)/eco-function.log 2>&1 ) & eco_function_job=$$!; \
+	( $(MAKE) --no-print-directory grade-function > $(CI_DIR)/grade-function.log 2>&1 ) & grade_function_job=$$!; \
 	placed=1; \
 	for step in $(CI_STEPS); do \
 	  if [ $$placed = 0 ]; then echo "not run, placement failed" > $(CI_DIR)/$$step.log; report $$step 1; continue; fi; \
@@ -217,6 +219,8 @@ ci: $(ECO_DESIGN)
 	report function $$status; \
 	status=0; wait $$eco_function_job || status=$$?; \
 	report eco-function $$status; \
+	status=0; wait $$grade_function_job || status=$$?; \
+	report grade-function $$status; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
 

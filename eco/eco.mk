@@ -85,15 +85,20 @@ $(ECO_FINAL): $(ECO_DIR)/final/inputs.sha
 	python3 scripts/eco_removed.py --start $(BUILD)/final/$(TOP).def --final $(@D)/$(TOP).def \
 	  --swaps eco/clock_swaps.txt --out $(@D)/swept.toml
 
-# GDS and hand-off views of 1.1, by the same rules as those of 1.0
-ECO_ON_LAYOUT = BUILD_DIR=$(abspath $(ECO_DIR)) $(MAKE) --no-print-directory BUILD=$(ECO_DIR) -o $(ECO_FINAL)
+# GDS and hand-off views of 1.1, by the same rules as those of 1.0, with the
+# pin order of the 1.0 floorplan, which the ECO keeps
+ECO_ON_LAYOUT = BUILD_DIR=$(abspath $(ECO_DIR)) $(MAKE) --no-print-directory BUILD=$(ECO_DIR) -o $(ECO_FINAL) \
+  view_pins=$(BUILD)/floorplan/$(TOP).pins.tcl
 
-.PHONY: eco eco-views
+.PHONY: eco eco-views eco-views-cases
 eco: $(ECO_FINAL)
 	$(ECO_ON_LAYOUT) $(ECO_DIR)/final/$(TOP).gds
 
 eco-views: eco
 	$(ECO_ON_LAYOUT) views
+
+eco-views-cases: eco-views
+	$(ECO_ON_LAYOUT) check-views-cases
 
 # Own checks of 1.1: the patched sources, and the scan chains and clock trees
 # of the ECO layout

@@ -98,7 +98,7 @@ view_corners := SS TT FF
 view_modes := func shift
 view_files := $(addprefix $(views_dir)/tahoua_rpe,.gds .lef .v .pins.tcl .pins.txt .func.sdc .shift.sdc .func.model.sdc \
   $(foreach corner,$(view_corners),_$(corner).lib _$(corner).spef))
-view_inputs := $(final_db) flow/config.tcl flow/views.tcl
+view_inputs := $(final_db) flow/config.tcl $(FLOW_SETTINGS) $(FUNC_SDC) flow/views.tcl
 
 $(views_dir)/tahoua_rpe.func.model.sdc: $(views_dir)/tahoua_rpe.func.sdc
 	sed '/^set_driving_cell /d' $< > $@.new
@@ -129,7 +129,7 @@ view_die := 226.152 181.980
 view_checks_dir := $(views_dir)/check
 view_checks := abstract netlist $(foreach corner,$(view_corners),$(corner)_lib $(corner)_spef) $(view_modes)
 view_check_logs := $(foreach check,$(view_checks) gds,$(view_checks_dir)/$(check).log)
-view_check_inputs := $(view_files) scripts/check_views.tcl constraints/func.sdc constraints/shift.sdc
+view_check_inputs := $(view_files) scripts/check_views.tcl $(FUNC_SDC) constraints/shift.sdc
 
 # fakeram_256x64 has no layout in the kit, so its cell may stay empty.
 check_gds = $(PYTHON_EXE) scripts/check_views_gds.py --top tahoua_rpe --die $(view_die) --black-box 'fakeram*'

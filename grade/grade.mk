@@ -61,7 +61,7 @@ grade-synth: $(GRADE_DESIGN)
 	grep -E '^(worst slack|total negative slack)' $(GRADE_DIR)/synth/results.rpt
 
 # layout stages, each with its database under build/g1ghz/STAGE
-.PHONY: grade-floorplan grade-cts grade-views
+.PHONY: grade-floorplan grade-cts grade-views grade-views-cases
 grade-floorplan: $(GRADE_DESIGN)
 	$(GRADE_MAKE) $(GRADE_DIR)/floorplan/$(TOP).odb
 
@@ -79,6 +79,9 @@ grade-final: $(GRADE_DESIGN)
 
 grade-views: $(GRADE_DESIGN)
 	$(GRADE_MAKE) views
+
+grade-views-cases: grade-views
+	$(GRADE_MAKE) check-views-cases
 
 # Sign-off of the grade and its own checks, as for 1.0 on the grade's layout
 GRADE_SIGNOFF_CONFIG := signoff/$(TOP)_1ghz.toml
@@ -121,3 +124,14 @@ grade-endpoints:
 	  || { tail -n 20 $(GRADE_DIR)/checks/endpoints.log; exit 1; }
 	grep '^grade endpoints:' $(GRADE_DIR)/checks/endpoints.log
 	if [ -s $(GRADE_DIR)/checks/endpoints.txt ]; then python3 scripts/grade_groups.py $(GRADE_DIR)/checks/endpoints.txt --by end; fi
+
+# read-path and write-path slack of every SRAM of the grade at SS, for the rebank note
+.PHONY: grade-macro-paths
+grade-macro-paths: $(GRADE_DESIGN)
+	MACRO_REPORT_SPEF=$(abspath $(GRADE_SIGNOFF_DIR))/parasitics/SS.spef $(GRADE_MAKE) macro-paths
+
+# the grade's layout for runs/
+.PHONY: grade-picture
+grade-picture: $(GRADE_DESIGN)
+	PICTURE_DEF=$(GRADE_DIR)/final/$(TOP).def PICTURE_FILE=$(GRADE_DIR)/final/$(TOP)_1ghz.png PICTURE_WIDTH=1000 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
