@@ -25,7 +25,11 @@ skip of an empty bucket, which closes R32. A third reviewer who had no part
 in it got the calendar section, the interface specification and the
 statement of work, and tried for about ten minutes to break the skip, which
 gave R39 to R46. The bench cases for the skip run as a part of ``late``, and
-the RTL, bench and model of 1.1 are patches on those of 1.0. Every fix below is part of
+the RTL, bench and model of 1.1 are patches on those of 1.0. For release
+1.2, the 1 GHz grade, a fourth reviewer who had no part in it got the
+grade's section of the specification, its constraints, settings and limits
+and the statement of work, and tried for about ten minutes to break the
+plan, which gave R47 to R52. Every fix below is part of
 the Tahoua-RPE specification, and each finding is covered by a testbench run
 (``+test=NAME``) or a flow run. Later changes to the architecture get the
 same review.
@@ -417,3 +421,64 @@ same review.
        guard the invariant. The RTL asserts it instead (``skip_open``)
      - ``skip_open`` assertion in every bench run; the fault that skips an
        occupied bucket is caught (``tests/cases/drain_skip``)
+   * - R47
+     - The grade's tick is 1 ns, since ``now`` counts ``clk`` cycles, so
+       scales and bases written for 800 MHz replay 25% fast (a scale of
+       0.8 for capture speed), and the widest bucket shrinks from 41 us to
+       32.8 us
+     - serious for software
+     - The specification (The 1 GHz grade), the interface specification
+       and the integration notes say that a tick is 1 ns in the grade and
+       that a scale of 1.0 (``0x100000``) replays at capture speed there
+     - Bench runs at 1 ns (run r17), whose model counts in ticks, so they
+       cannot see this. No run checks departures in ns
+   * - R48
+     - The SLVT tree takes about 40 ps off the insertion delay at SS but
+       only about 15 ps at FF (``clk`` mean 320.0 to 279.6 ps at SS, 202.4
+       to 187.0 ps at FF), so a chip balanced to the 800 MHz block loses
+       input budget at SS and output hold at FF
+     - medium
+     - The integration notes give the grade's own insertion tables and say
+       that the chip must balance to them. An LVT tree was not kept,
+       because it left 1 to 1.5 ps under the 350 ps limit
+     - ``make grade-clock-tree`` in both modes at SS, TT and FF (run r17)
+   * - R49
+     - The grade's scan chains are stitched anew: chain 4 holds 1,140 true
+       flops and chain 5 1,141 inverted ones, the other way round from
+       1.1, and the flop order differs everywhere
+     - minor
+     - The integration notes say that patterns must be made again from the
+       1.2 netlist and chain file. Ports and the limit of 1,500 are kept
+     - ``make check-scan`` on the grade, 16 chains (run r17)
+   * - R50
+     - The grade's text cited run r17 before its record existed, gave 930
+       tree buffers where the clock check counts 1,007 tree cells, and gave
+       only the estimate of about 70 mW and 2.0% for the drop
+     - text only
+     - The record of run r17 lands with the grade. The text now gives the
+       927 SLVT clock buffers (the check's 1,007 counts every cell of the
+       tree, clock gates included), and the measured 68.1 mW with 1.81% and 1.76% of drop.
+       The 11.9% SLVT that the reviewer read came from the first, balanced
+       synthesis; the speed synthesis holds 12.5%
+     - the record of run r17
+   * - R51
+     - The 400 ps budget of ``ctrl_clk_sync`` and the 1,000 ps bound on
+       the reset pins are held only by the grade's constraints, since no
+       locked limit names them, so an easier copy of the constraints could
+       pass
+     - minor
+     - The grade's sign-off configuration names ``ctrl_clk_sync`` at
+       400 ps, so sign-off's constraint check holds the constraints to it.
+       The reset bound stays in the constraints alone, as at 800 MHz: the
+       locked limits cannot be changed here
+     - ``sdc`` check of the grade's sign-off (run r17)
+   * - R52
+     - The integration notes, the interface specification and the rebank
+       note gave only the 800 MHz figures: 500 ps for ``ctrl_clk_sync``, a
+       400 MHz AXI4-Lite master, 1,250 ps budgets and the 1.0 and 1.1
+       slack
+     - text only
+     - Each now has the grade: budgets at 0.8 of the 800 MHz ones, the
+       500 MHz phase of ``ctrl_clk_sync``, insertion tables, and the SRAM
+       read slack at 1 GHz (512 to 594 ps)
+     - ``make grade-macro-paths``, ``make grade-views`` (run r17)

@@ -355,3 +355,72 @@ chip balanced to 1.0 needs no change.
    TT      ``clk``       227.9     244.9      265.0     37.1
    FF      ``clk``       178.8     202.7      223.6     44.8
    ======  ============  ========  =========  ========  =========
+
+Release 1.2
+===========
+
+Release 1.2 is the 1 GHz grade of the 1.1 function (Tahoua-RPE
+specification, section The 1 GHz grade). It fits the same place in the chip:
+outline, ports, pins, pin order, supply connection and bump map are those of
+1.0, and the pin table of 1.2 is byte-identical to that of 1.0. It is a new
+build, not an ECO, so every other view changes. Take every view of 1.2 from
+``build/g1ghz/views/`` (``make grade-views``), made and read back by the
+same rules as those of 1.0 and 1.1.
+
+What changes for the chip:
+
+- ``clk`` runs at 1 GHz and ``clk_ctrl`` at 500 MHz. ``ctrl_clk_sync``
+  marks the rising edges of the chip's 500 MHz clock that runs the
+  AXI4-Lite master, as it marked the 400 MHz edges before.
+- A tick is 1 ns. Scales and bases count in ticks, so the driver must
+  program them for 1 ns (a scale of ``0x100000`` replays at capture speed).
+- The outside share of each cycle stays the same, so the budgets in ps
+  shrink, as in the table below.
+- The block's clock tree uses SLVT buffers. Its insertion delay falls by
+  about 40 ps at SS but only by about 15 ps at FF against 1.0 and 1.1, so a
+  chip balanced to the 800 MHz block must balance again to the tables below.
+- The scan chains are stitched anew. They are still 16 chains of at most
+  1,141 flops with the same scan ports, but their flops and order differ
+  from 1.1, so patterns must be made again from the 1.2 netlist and chain
+  file (``build/g1ghz/place/scan_chains.txt``).
+- The block draws 68.1 mW on the workload against 55.2 mW in 1.1, and its
+  static drop is 1.81% on VDD and 1.76% on VSS with each SRAM at 2.5 mW
+  (run r17). Bumps and mesh are unchanged.
+
+.. table:: Release 1.2 budgets, outside share of each cycle
+
+   =============================  =====  ============  ==================
+   Interface                      Edge   Clock         Outside share (ps)
+   =============================  =====  ============  ==================
+   ``desc_*``, ``ctrl_clk_sync``  west   ``clk``       400
+   ``fetch_*``                    west   ``clk``       448
+   ``pkt_in_*``                   north  ``clk``       500
+   ``pkt_out_*``                  south  ``clk``       544
+   ``cfg_*``                      east   ``clk_ctrl``  1,000
+   =============================  =====  ============  ==================
+
+The insertion delays below come from the clock tree check on the grade's
+final layout with its sign-off parasitics (run r17).
+
+.. table:: Release 1.2, functional mode, run r17
+
+   ======  ============  ========  =========  ========  =========
+   Corner  Clock         Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
+   ======  ============  ========  =========  ========  =========
+   SS      ``clk``       266.9     279.6      306.2     39.3
+   SS      ``clk_ctrl``  316.8     318.5      320.2     3.4
+   TT      ``clk``       209.0     219.1      236.6     27.6
+   TT      ``clk_ctrl``  230.6     232.1      233.9     3.4
+   FF      ``clk``       176.2     187.0      199.6     23.4
+   FF      ``clk_ctrl``  183.2     184.9      187.0     3.7
+   ======  ============  ========  =========  ========  =========
+
+.. table:: Release 1.2, shift mode, run r17
+
+   ======  ============  ========  =========  ========  =========
+   Corner  Clock         Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
+   ======  ============  ========  =========  ========  =========
+   SS      ``clk``       266.9     280.7      307.5     40.6
+   TT      ``clk``       209.0     219.4      236.6     27.6
+   FF      ``clk``       176.2     186.8      199.6     23.4
+   ======  ============  ========  =========  ========  =========

@@ -13,7 +13,12 @@ Ports
 
 Budgets are the share outside the block in functional mode, for inputs and
 outputs alike, with a minimum delay of zero, counted from the mean clock
-arrival at the port registers. In shift mode every port has 5,000 ps.
+arrival at the port registers. In shift mode every port has 5,000 ps. The
+table gives the 800 MHz block (releases 1.0 and 1.1). The 1 GHz grade
+(release 1.2) has the same ports and pins with ``clk`` at 1 GHz,
+``clk_ctrl`` at 500 MHz and ``ctrl_clk_sync`` in phase with the chip's
+500 MHz clock, and every budget is 0.8 of the one below (400, 448, 500, 544
+and 1,000 ps). Its cycles at the ports are those of 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +239,9 @@ acknowledgment offset (``FLOW_DATA3``). Addresses and numbers are 32-bit
 values with the first byte on the wire as the most significant, so address
 10.0.0.1 is written as ``0x0A000001``. The scale is unsigned Q4.20 in ticks
 per ns (1.0 is ``0x100000``). ``now`` counts ``clk`` cycles from 0 in the
-first cycle after the core reset ends.
+first cycle after the core reset ends. A tick is therefore 1.25 ns at
+800 MHz, where a scale of 0.8 replays at capture speed, and 1 ns in the
+1 GHz grade, where 1.0 does.
 
 What the ports guarantee
 ========================

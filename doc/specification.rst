@@ -738,3 +738,181 @@ core           221.832 x 177.660    39,411
 
 The core margin is 2.16 um on every side. The flop count is about 18,200, so
 the 16 chains hold about 1,140 flops each, under the limit of 1,500.
+
+The 1 GHz grade
+===============
+
+Release 1.2 is a faster grade of the release 1.1 function: ``clk`` at
+1 GHz (1,000 ps) and ``clk_ctrl`` divided to 500 MHz, as a drop-in for the
+800 MHz block. The outline, the ports, their pins and pin order and the
+supply bump map are those of release 1.0 (sections Floorplan and Power and
+layers). Every stated cycle stays: the occupancy loop takes one cycle, due
+to first fetch at most 6 (5 on the workload), beat in to beat out at most 12
+(11), and the rates of 800, 800 and 1,000 per kcycle. The port budgets
+outside keep their share of the cycle (``desc_`` 400 ps, ``fetch_`` 448 ps,
+``pkt_in_`` 500 ps, ``pkt_out_`` 544 ps, ``cfg_`` 1,000 ps of the 2,000 ps
+``clk_ctrl`` cycle, ``ctrl_clk_sync`` 400 ps as the west descriptors), with
+40 ps of setup and 10 ps of hold uncertainty. Each SRAM counts 2.5 mW for
+the static drop (2 mW at 800 MHz, scaled with the clock), the drop limit
+stays 2% a rail, the clock tree's limits stay 350 ps of insertion on
+``clk``, 420 ps on ``clk_ctrl`` and 80 ps of skew, SLVT at most 32% of the
+cells and scan chains at most 1,500 flops.
+
+A tick is one ``clk`` cycle, so in the grade it is 1 ns where it was
+1.25 ns. Scales and bases count in ticks (section Time and internal
+formats), so software written for the 800 MHz block must program them
+again: a scale of 1.0 (``24'h100000``) replays at capture speed, and bucket
+widths run from 1 ns to 32.8 us. Everything the block does in ticks and
+cycles is unchanged.
+
+The grade builds from the 1.1 sources (``rtl/`` with ``eco/rtl.patch``) in
+its own build folder, with its own constraints
+(``constraints/func_1ghz.sdc``) and flow settings (``grade/settings.tcl``
+over ``flow/config.tcl``). An RTL patch of its own (``grade/*.patch``) is
+allowed only where the timing needs it; none has been needed (run r17).
+
+Starting point
+--------------
+
+The 1.1 final layout, timed with its own sign-off parasitics (run r16) under
+the grade's constraints at SS, misses 1 GHz by 186.7 ps at 4,050 endpoints,
+with a total of -199.6 ns (run r17, ``scripts/grade_endpoints.tcl``). The
+same script reads +63.3 ps on that layout at 1,250 ps, against +65.0 ps
+from sign-off, so it tracks sign-off within 2 ps. A ``clk`` path has 960 ps
+after the uncertainty; a register's clock to QN takes 55 to 130 ps and its
+setup 25 to 60 ps, which leaves 780 to 880 ps for logic and wire. The
+failing endpoints by the register family they end in, with the cause read
+from the worst path of each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 9 8 30 29
+
+   * - Endpoints
+     - Worst ps
+     - Count
+     - Worst path and cause
+     - Planned fix
+   * - scaler ``bucket_late_q``
+     - -186.7
+     - 1
+     - ``now_q`` to the late flag through 33 levels of AO/OA332 cells: a
+       comparison built as a ripple chain by the area-minded synthesis at
+       1,250 ps
+     - synthesis for speed (below), which builds comparisons and sums as
+       prefix trees
+   * - intake ``first_offset_q``, ``second_offset_q``
+     - -182.9
+     - 20
+     - ``drain_q`` through seven FAx1 carries (a ripple adder) and then 11
+       cells of the 1.1 ECO's copied cones
+     - synthesis for speed; the grade is synthesized whole, so it has no
+       copied ECO cones
+   * - calendar ``drain_q``, ``lag_q``
+     - -173.1
+     - 99
+     - ``drain_select_q`` through 33 small SLVT gates of the 1.1 ECO's skip
+       cone, placed around standing cells; ``log2_q`` to ``lag_q``
+     - the same: the skip is synthesized with the rest of the loop
+   * - loop ``drain_select_q``
+     - -141.6
+     - 471
+     - ``u_core_config.log2_q`` (bucket width, a quasi-static register)
+       driving 27 loads through RVT inverters at 140 to 170 ps of slew
+     - repair of the whole netlist at 1 GHz buffers and sizes the fan-out;
+       no exception, since ``log2_q`` changes at a commit while traffic
+       runs (section Width change)
+   * - loop ``count_q``, ``closed_q``, ``closed_behind_q``, ``total_q``,
+       ``offset_q``
+     - -147.7
+     - 2,483
+     - the occupancy loop: ``drain_select_q`` through the 512-way
+       selection and the count update, about 25 levels
+     - synthesis for speed and placement; the loop keeps its one cycle. An
+       RTL restructuring of the loop is held back until these fail
+   * - CRC ``data_term_q``, checksum ``data_q``, FCS ``data_q``, edit
+       ``acknowledgment_q`` and ``sequence_q``
+     - -147.3
+     - 533
+     - ``fcs_end_q`` driving 31 loads, and XOR trees of 64-byte beats
+     - synthesis for speed; SLVT on these cones where repair needs it
+   * - scaler ``depart_q``, ``delta_q``, ``part_high_q``, ``part_low_q``,
+       ``drain_limit_q``, ``diff_value_q``
+     - -126.9
+     - 133
+     - the multiplier's partial products and the sums after them
+     - synthesis for speed
+   * - calendar ``hold_q``, SRAM inputs (``u_macro``), clock gates,
+       ``stall_count_q`` and the rest
+     - -137.8
+     - 310
+     - ``write_index_q`` into ``hold_q`` (the one endpoint under -77 ps),
+       address and write data into the macros, enables of the clock gates
+     - repair at 1 GHz; the SRAMs and their channels stay where 1.0 put
+       them
+
+Useful skew is held in reserve. The largest family, the occupancy loop,
+starts and ends in its own registers, so skew given to one cycle of the loop
+is taken from the next.
+
+Synthesis, placement and SLVT
+-----------------------------
+
+The 800 MHz block is synthesized for balance at its clock. At 1,000 ps the
+same build misses by 169 ps before layout (ideal clocks, fan-out wires),
+and a longer search for balance misses by 261 ps: both stop once the
+estimate of the layout meets the clock, and leave ripple chains on paths
+that the estimate judges met. The grade's synthesis builds for speed beside
+the clock (``SYNTH_FOR_SPEED=1``, whose options the Tools notes give), which brings the
+estimated period of the layout to 859 ps and the worst slack before layout
+to -44 ps, for 1% more area and 73,624 cells (run r17). The flow keeps the
+1.0 floorplan, place density and fences. Its setup repair keeps 20 ps over
+the sign-off timer, whose slack came within 2 ps of the flow's own on the
+1.1 layout. The repair sizes all cells together, which turns cells on paths
+with slack back to RVT: the synthesized netlist holds 12.5% SLVT, the final
+one 4.4%, well within 32%.
+
+Clock tree
+----------
+
+The 800 MHz layouts reach 349 ps of the 350 ps insertion limit at SS, with
+1 to 1.5 ps to spare, because the tree's buffers are LVT. The grade builds
+the tree, its root and the SRAM clock buffers from SLVT buffers, which take
+about 40 ps off a tree of this depth and leave the margin to the chip's
+clock unit. The SLVT buffers count in the SLVT share; the grade's tree has
+927 of them (run r17), about 1% of the cells. The tree reaches 266.9 to
+306.2 ps at SS with 39.3 ps of skew on ``clk`` in the functional mode
+(307.5 ps in shift), and ``clk_ctrl`` 316.8 to 320.2 ps (run r17). The
+insertion falls by about 40 ps at SS but only by about 15 ps at FF, so a
+chip balanced to the 800 MHz block must take the grade's own latencies
+(integration notes, Release 1.2).
+
+Hold at FF
+----------
+
+More LVT and SLVT logic makes short paths shorter at FF. The flow repairs
+hold at both corners with a 10 ps margin after the tree and again after
+global routing, as at 800 MHz, and the SRAM inputs keep their hold delay
+cells. The grade needs no list of hold endpoints taken from a sign-off run.
+Sign-off reads +6.6 ps of hold at FF in the functional mode (run r17), as
+much as the 800 MHz block had.
+
+Power and static drop
+---------------------
+
+Dynamic power scales with the clock, and the twelve SRAMs count 2.5 mW
+each, 30 mW on top of their Liberty power. We estimated about 70 mW against
+55 mW at 800 MHz, so the drop would grow from 1.57% to about 2.0% on the
+same mesh, right at the limit. The mesh's part is set by the north band fed
+from the south (section Power and layers), so the change held ready was M8
+at 8.1 um in place of 16.2 um under the same bumps, which halves the
+resistance between the M9 straps across the band. M9 is already as dense as
+its spacing allows, and the bumps cannot move.
+
+The grade's layout draws 68.1 mW on the workload, 35.8 mW of it in the
+SRAMs, and drops 1.81% on VDD and 1.76% on VSS, both at the north calendar
+SRAMs ``g_bank[5]`` and ``g_bank[4]`` (run r17). That is within 2% on the
+1.0 mesh, so the mesh is unchanged and the denser M8 was not needed. The
+margin is 0.19 points, about 1.3 mV.
+
+The grade's results, run by run, are in the runs table and the record of run r17.

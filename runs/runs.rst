@@ -25,6 +25,8 @@ r13   calendar fix R37, make signoff     1f10996   sign-off     +131.2  0      +
 r14   release 1.0, make signoff          e57621f   sign-off     +131.2  0      +1.7   -         0    13,289 um2
 r15   1.1 ECO trials, record             edcbbeb   sign-off     +65.0   0      +2.5   -         0    13,609 um2
 r16   release 1.1, make signoff          edcbbeb   sign-off     +65.0   0      +2.5   -         0    13,609 um2
+r17   1 GHz grade, start of 1.1 layout   b658e18   1.1 layout   -186.7  -199k  -      -         -    13,609 um2
+r17   1 GHz grade, attempt 1, record     b658e18   sign-off     +62.6   0      +6.6   -         0    13,462 um2
 ====  =================================  ========  ===========  ======  =====  =====  ========  ===  ===========
 
 r11 is the last whole run with SIGNOFF PASS (every check, the static drop at
@@ -49,3 +51,10 @@ gives the final layout. r16 is release 1.1: a ``make signoff`` from a clean chec
 1.0 byte for byte, applied the ECO and signed off both, 1.1 with the release
 bars (in a second attempt on the same build, after the first was killed for
 want of memory).
+
+r17 is the 1 GHz grade of release 1.2, with slack at 1,000 ps. Its first
+row is the starting point: the 1.1 final layout timed with its r16
+parasitics under the grade's constraints (TNS -199.6 ns at 4,050
+endpoints). Its second is the grade's first attempt, a new build with the
+speed synthesis and an SLVT clock tree, whose whole sign-off with
+``--record`` ended SIGNOFF PASS; no further attempt was needed.

@@ -18,6 +18,26 @@ tahoua_rpe,setup_slack_ns,0.131156
 tahoua_rpe,synth_cells,71691
 tahoua_rpe,timed_endpoints,94550
 tahoua_rpe,wire_length_um,622948
+tahoua_rpe-1ghz,bench_beat_latency_cycles,11
+tahoua_rpe-1ghz,bench_beat_per_kcycle,1000
+tahoua_rpe-1ghz,bench_cycles,5249
+tahoua_rpe-1ghz,bench_due_to_fetch_cycles,5
+tahoua_rpe-1ghz,bench_fetch_per_kcycle,800
+tahoua_rpe-1ghz,bench_insert_per_kcycle,800
+tahoua_rpe-1ghz,bench_lag_due_to_fetch_cycles,5
+tahoua_rpe-1ghz,cell_area_um2,13462
+tahoua_rpe-1ghz,core_area_um2,39410.7
+tahoua_rpe-1ghz,die_area_um2,41155.1
+tahoua_rpe-1ghz,excepted_endpoints,8
+tahoua_rpe-1ghz,exceptions,7
+tahoua_rpe-1ghz,hold_slack_ns,0.006613
+tahoua_rpe-1ghz,max_delays_ns,2.25
+tahoua_rpe-1ghz,period_ns,1
+tahoua_rpe-1ghz,power_mw,68.1219
+tahoua_rpe-1ghz,setup_slack_ns,0.062598
+tahoua_rpe-1ghz,synth_cells,73612
+tahoua_rpe-1ghz,timed_endpoints,94550
+tahoua_rpe-1ghz,wire_length_um,661525
 tahoua_rpe-eco11,bench_beat_latency_cycles,11
 tahoua_rpe-eco11,bench_beat_per_kcycle,1000
 tahoua_rpe-eco11,bench_cycles,5249
