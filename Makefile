@@ -225,17 +225,18 @@ ci: $(ECO_DESIGN) $(GRADE_DESIGN)
 	[ $$failed = 0 ]
 
 # sign-off: every level from a clean checkout to GDS, then the command and our own checks
-# Release 1.0, the 1.1 ECO and the 1 GHz grade (1.2) are judged one after the
-# other, 1.1 and 1.2 with the release bars: one sign-off at a time, since a
+# The 1 GHz grade (1.2), release 1.0 and the 1.1 ECO are judged one after the
+# other, 1.2 and 1.1 with the release bars: one sign-off at a time, since a
 # sign-off of this design takes most of the machine's memory (two side by side
-# ran it out). Each release's own checks run beside its sign-off. Every check
+# ran it out). The newest release goes first, so that its verdict comes
+# earliest in a run of some five hours. Each release's own checks run beside its sign-off. Every check
 # runs even after one fails, and the target fails at the end. Each sign-off's
 # peak memory and time are in build/signoff-RELEASE.mem.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_JOBS ?= 6
-RELEASES := 1.0 1.1 1.2
+RELEASES := 1.2 1.0 1.1
 
 # $(call judge,RELEASE,CONFIG AND FLAGS,OWN CHECKS,CLOCK TREE CHECK)
 # The clock tree check reads the parasitics that the sign-off writes, so it runs
