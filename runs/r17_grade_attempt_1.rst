@@ -189,10 +189,11 @@ Views of 1.1
 ``make eco-views-cases`` read the 16 broken views of
 ``tests/cases/hand_off_views`` against the views of 1.1, which run r16 had
 not done, and refused every one (``16 broken views refused``). Its views
-had to be written again first, and that showed that the 1.1 views had lost
-their pin order when the stage files began to name the build folder of each
-release: the 1.1 pin script now comes from the 1.0 floorplan again, and the
-LEF and pin script of 1.1 are byte-identical to those of 1.0.
+had to be written again first, and that failed at once: since the stage
+files name each release's build folder, the pin script was looked for in
+the 1.1 folder, which has no floorplan. It now comes from the 1.0 floorplan
+again, and the LEF and pin script of 1.1 are byte-identical to those of
+1.0.
 
 Not done in r17
 ---------------
