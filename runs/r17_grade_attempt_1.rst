@@ -63,7 +63,9 @@ Attempt 1
 Commit ``b658e18`` (flow inputs as in ``dda24e2``): the speed synthesis,
 the 1.0 floorplan and pins, a 20 ps setup margin in repair, and the clock
 tree, its root and the SRAM clock buffers in SLVT (``grade/settings.tcl``).
-The whole flow took 3 minutes 18 seconds on 8 threads. The flow's own
+The whole flow took 3 minutes 18 seconds on 8 threads, and its final DEF
+(md5 ``6312e44513c20e34e8396f3d8aab9f2e``) came out the same again from a
+clean checkout of commit ``70d13b1``. The flow's own
 timer, with both corners loaded:
 
 ===========  ============  ===========
