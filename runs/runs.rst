@@ -27,6 +27,7 @@ r15   1.1 ECO trials, record             edcbbeb   sign-off     +65.0   0      +
 r16   release 1.1, make signoff          edcbbeb   sign-off     +65.0   0      +2.5   -         0    13,609 um2
 r17   1 GHz grade, start of 1.1 layout   b658e18   1.1 layout   -186.7  -199k  -      -         -    13,609 um2
 r17   1 GHz grade, attempt 1, record     b658e18   sign-off     +62.6   0      +6.6   -         0    13,462 um2
+r18   release 1.2, make signoff          70d13b1   sign-off     +62.6   0      +6.6   -         0    13,462 um2
 ====  =================================  ========  ===========  ======  =====  =====  ========  ===  ===========
 
 r11 is the last whole run with SIGNOFF PASS (every check, the static drop at
@@ -58,3 +59,8 @@ parasitics under the grade's constraints (TNS -199.6 ns at 4,050
 endpoints). Its second is the grade's first attempt, a new build with the
 speed synthesis and an SLVT clock tree, whose whole sign-off with
 ``--record`` ended SIGNOFF PASS; no further attempt was needed.
+
+r18 is the release run of 1.2: a ``make signoff`` from a clean checkout,
+which rebuilt all three layouts byte for byte and signed off the grade with
+the release bars first. Its sign-offs of 1.0 and 1.1 come after, and the
+record says how far they had come.
