@@ -62,5 +62,5 @@ speed synthesis and an SLVT clock tree, whose whole sign-off with
 
 r18 is the release run of 1.2: a ``make signoff`` from a clean checkout,
 which rebuilt all three layouts byte for byte and signed off the grade with
-the release bars first. Its sign-offs of 1.0 and 1.1 come after, and the
-record says how far they had come.
+the release bars first, then signed off 1.0 again. Its sign-off of 1.1,
+which comes last, was still running when the record was written.
