@@ -28,6 +28,7 @@ r16   release 1.1, make signoff          edcbbeb   sign-off     +65.0   0      +
 r17   1 GHz grade, start of 1.1 layout   b658e18   1.1 layout   -186.7  -199k  -      -         -    13,609 um2
 r17   1 GHz grade, attempt 1, record     b658e18   sign-off     +62.6   0      +6.6   -         0    13,462 um2
 r18   release 1.2, make signoff          70d13b1   sign-off     +62.6   0      +6.6   -         0    13,462 um2
+r19   all three, one make signoff        6d39719   sign-off     +62.6   0      +6.6   -         0    13,462 um2
 ====  =================================  ========  ===========  ======  =====  =====  ========  ===  ===========
 
 r11 is the last whole run with SIGNOFF PASS (every check, the static drop at
@@ -64,3 +65,10 @@ r18 is the release run of 1.2: a ``make signoff`` from a clean checkout,
 which rebuilt all three layouts byte for byte and signed off the grade with
 the release bars first, then signed off 1.0 again. Its sign-off of 1.1,
 which comes last, was still running when the record was written.
+
+r19 is the release run that ended: a ``make signoff`` from a clean checkout
+of ``6d39719`` (documents only changed since r18), one invocation, which
+rebuilt all three layouts byte for byte and signed off the grade and 1.1
+with the release bars and 1.0, each with every own check, and ended with
+exit 0 after 237 minutes at a peak of 31.4 GB. Its row gives the grade;
+1.0 and 1.1 read as in r13 and r16.
