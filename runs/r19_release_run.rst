@@ -146,3 +146,13 @@ ending at 3,053 s against 5,045 s for the grade and 5,420 s for 1.0. The
 peak of the grade was 32.8 GB in r18 and 27.8 GB here, since the
 own checks beside it do not always reach their largest step at the same
 moment as the sign-off.
+
+CI trial
+--------
+
+After the run, ``.ci/run`` on a fresh clone of the same commit, with an
+empty build folder, an empty HOME and an environment holding only PATH and
+PYTHON_EXE, ran the README's test command::
+
+    13 passed, 0 failed
+    real    7m25.520s
