@@ -295,7 +295,11 @@ Each delay is given against the clock pin of the internal register nearest
 the mean of its tree (``-reference_pin``), so the SDC views need the netlist
 and cannot be used with the Liberty model alone. The model SDC drops the
 driving cells because the timing model would otherwise count the clock
-port's driver into every arc.
+port's driver into every arc. Each Liberty model is written in a session of
+its own, with only its corner's Liberty and parasitics loaded, since with
+several corners loaded the fast model would carry the slow corner's
+clock-to-output and hide hold misses at the chip (the values by corner are
+in the record of run r19).
 
 Every port path ends at a register next to its pin, so no SRAM arc appears in
 the Liberty models, and the typical-only SRAM model does not affect them.

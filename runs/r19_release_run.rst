@@ -156,3 +156,22 @@ PYTHON_EXE, ran the README's test command::
 
     13 passed, 0 failed
     real    7m25.520s
+
+Timing views, one corner a session
+----------------------------------
+
+With several corners loaded at once, a timing model of the fast corner can
+carry the slow corner's clock-to-output and hide hold misses at the chip.
+The flow writes each Liberty model in a session of its own with only that
+corner's Liberty and parasitics loaded (``VIEW_CORNER``), and the models of
+this run differ by corner as they should. The first value of the
+``cell_rise`` table of ``pkt_out_tvalid`` (smallest slew and load), read
+from the views of r19:
+
+==========  ==========  ==========
+Release     SS, ps      FF, ps
+==========  ==========  ==========
+1.0         445.88      254.64
+1.1         447.58      255.27
+1.2         412.91      243.98
+==========  ==========  ==========
