@@ -37,6 +37,7 @@ include tools/tools.mk
 include tools/checks.mk
 include eco/eco.mk
 include grade/grade.mk
+include lp/lp.mk
 
 # A stage runs again only when the content of its inputs changes. Its stamp holds
 # a hash of them and is rewritten only when that hash differs, so make sees an
