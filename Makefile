@@ -226,18 +226,25 @@ ci: $(ECO_DESIGN) $(GRADE_DESIGN)
 	[ $$failed = 0 ]
 
 # sign-off: every level from a clean checkout to GDS, then the command and our own checks
-# The 1 GHz grade (1.2), release 1.0 and the 1.1 ECO are judged one after the
-# other, 1.2 and 1.1 with the release bars: one sign-off at a time, since a
-# sign-off of this design takes most of the machine's memory (two side by side
-# ran it out). The newest release goes first, so that its verdict comes
-# earliest in a run of some five hours. Each release's own checks run beside its sign-off. Every check
-# runs even after one fails, and the target fails at the end. Each sign-off's
-# peak memory and time are in build/signoff-RELEASE.mem.
+# Every release is built, and the final DEF and synthesized netlist of each
+# signed-off release are compared byte for byte with the sums in
+# signoff/released.md5. Then the newest release and 1.0 are judged, the newest
+# first so that its verdict comes earliest, and signoff-all judges every
+# release instead. Only one sign-off runs at a time, since a sign-off of this
+# design takes most of the machine's memory (two side by side ran it out).
+# Each release's own checks run beside its sign-off. Every step runs even after
+# one fails, and the target fails at the end. The peak memory and time of the
+# builds, the comparison, each sign-off and the whole run are in
+# build/signoff-STEP.mem.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_JOBS ?= 6
-RELEASES := 1.2 1.0 1.1
+NEWEST_RELEASE := 1.3
+SIGNOFF_RELEASES := $(NEWEST_RELEASE) 1.0
+RELEASES := 1.3 1.2 1.0 1.1
+RELEASE_BUILDS := all eco eco-views grade-final grade-views lp-final lp-views
 
 # $(call judge,RELEASE,CONFIG AND FLAGS,OWN CHECKS,CLOCK TREE CHECK)
 # The clock tree check reads the parasitics that the sign-off writes, so it runs
@@ -253,7 +260,7 @@ define judge
 	[ $$failed = 0 ]
 endef
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 own-checks
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 own-checks
 signoff-1.0: all
 	$(call judge,1.0,$(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS),own-checks,check-clock-tree)
 
@@ -262,6 +269,9 @@ signoff-1.1: eco eco-views
 
 signoff-1.2: grade-final grade-views
 	$(call judge,1.2,$(GRADE_SIGNOFF_CONFIG) --release $(GRADE_SIGNOFF_FLAGS),grade-checks,grade-clock-tree)
+
+signoff-1.3: lp-final lp-views
+	$(call judge,1.3,$(LP_SIGNOFF_CONFIG) --release $(LP_SIGNOFF_FLAGS),lp-checks,lp-clock-tree)
 
 # Own checks of 1.0 but the clock tree's (check-clock-tree), which reads the
 # parasitics of its sign-off
@@ -273,12 +283,46 @@ own-checks:
 	tclsh scripts/cell_report.tcl --max-slvt-percent 32 $(BUILD)/final/$(TOP).v | grep -E 'SLVT' || failed=1; \
 	[ $$failed = 0 ]
 
-signoff: all eco eco-views grade-final grade-views
+# byte comparison of the signed-off releases
+RELEASED_SUMS := signoff/released.md5
+
+.PHONY: released-compare released-compare-bad
+released-compare:
+	scripts/compare_released.sh $(RELEASED_SUMS) $(BUILD)
+
+# Each broken copy of tests/cases/released_compare must be refused.
+released-compare-bad:
+	tests/cases/released_compare/run_cases.sh $(RELEASED_SUMS) $(BUILD) $(BUILD)/released_compare
+
+# Under make -n the steps are listed but not measured, so that the records of
+# the last run stay as they are.
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+measure = $(if $(DRY_RUN),,scripts/peak_memory.sh $(BUILD)/signoff-$(1).mem)
+
+.PHONY: signoff-all signoff-steps
+signoff:
+	mkdir -p $(BUILD)
+	rm -f $(BUILD)/released-compare.log $(foreach step,run builds compare $(SIGNOFF_RELEASES),$(BUILD)/signoff-$(step).mem)
+	$(call measure,run) $(MAKE) --no-print-directory signoff-steps
+
+signoff-all:
+	$(MAKE) --no-print-directory signoff SIGNOFF_RELEASES="$(RELEASES)"
+
+signoff-steps:
 	failed=0; \
-	for release in $(RELEASES); do \
+	$(call measure,builds) $(MAKE) --no-print-directory -k $(RELEASE_BUILDS) || failed=1; \
+	$(call measure,compare) $(MAKE) --no-print-directory -k released-compare-bad released-compare \
+	  $(if $(DRY_RUN),,| tee $(BUILD)/released-compare.log) || failed=1; \
+	for release in $(SIGNOFF_RELEASES); do \
 	  $(MAKE) --no-print-directory signoff-$$release || failed=1; \
 	done; \
-	for release in $(RELEASES); do echo "release $$release: $$(cat $(BUILD)/signoff-$$release.mem)"; done; \
+	for step in builds compare; do \
+	  echo "$$step: $$(cat $(BUILD)/signoff-$$step.mem 2> /dev/null || echo no record)"; \
+	done; \
+	grep -h '^released results' $(BUILD)/released-compare.log 2> /dev/null || echo "released results: no record"; \
+	for release in $(SIGNOFF_RELEASES); do \
+	  echo "release $$release: $$(cat $(BUILD)/signoff-$$release.mem 2> /dev/null || echo no record)"; \
+	done; \
 	[ $$failed = 0 ]
 
 clean:

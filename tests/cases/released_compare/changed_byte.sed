@@ -1,0 +1,1 @@
+1s/^VERSION 5\.8 ;$/VERSION 5.9 ;/
