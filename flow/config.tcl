@@ -104,6 +104,8 @@ set row_min_width 2.0
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set route_layer_adjustment 0.25
+# share of the paths with slack that the last setup repair downsizes for power
+set power_recovery_percent 0
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
@@ -113,6 +115,16 @@ set setup_margin 0.0
 set occupancy_loop_hierarchy u_calendar.u_loop
 # DFFHQx4 has no scan twin, so repair must not bring it back.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*DC*}
+
+# spare cells
+# Off unless a release lists its regions, each as a name, a unit's hierarchy and
+# a number of clusters. The kit has no two-input mux, so AO22 with one of the
+# spare inverters on its select stands in for one.
+set spare_regions {}
+set spare_cluster_cells {INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2
+  AOI22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 DFFHQNx1_ASAP7_75t_R 2}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_bin 10.0
 
 # clock tree
 # The platform prices clock wires at 51 ohm/um; the trunks will run on M5 (19 ohm/um).

@@ -26,6 +26,11 @@ global_placement -incremental -density $place_density
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+# Spare cells go in after repair, which must not take them, and before
+# legalization, which makes room for them.
+if {[llength $spare_regions] > 0} {
+  source $flow_dir/spares.tcl
+}
 detailed_placement
 check_placement -verbose
 

@@ -35,6 +35,9 @@ report_stage "global route"
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin
+if {$power_recovery_percent > 0} {
+  repair_timing -recover_power $power_recovery_percent -setup_margin $setup_margin
+}
 # Only ends under the margin are padded here. The tree stage padded every end
 # to a larger one, and doing that again on these wires costs thousands of cells.
 unset_dont_use $hold_delay_cells

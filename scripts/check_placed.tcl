@@ -1,4 +1,4 @@
-# Placed design against its constraints, placement rules and supplies, in one mode
+# Placed design against its constraints, placement rules, supplies and spare cells, in one mode
 # (CHECK_MODE func or shift, CHECK_DB the placed database, CHECK_SDC to try another SDC)
 
 source [file join [file dirname [info script]] .. flow config.tcl]
@@ -137,6 +137,74 @@ if {$mode eq "func"} {
   }
   verdict "supply pins ($supply_pins)" [expr {$supply_pins > 0 && [llength $problems] == 0}] \
     "[llength $problems] unconnected, such as [lrange $problems 0 9]"
+
+  # spare cells: every cluster's mix, inputs on tie cells, outputs open
+  if {[llength $spare_regions] == 0} {
+    puts "note: no spare cells in the settings"
+  } else {
+    set found [dict create]
+    set problems {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^spare_(.+)_[0-9]+_[A-Za-z0-9]+_[0-9]+$} [$inst getName] -> region]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      dict incr found [list $region $master]
+      set tie [string match TIE* $master]
+      if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED}} {
+        lappend problems "[$inst getName] is [$inst getPlacementStatus]"
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+          set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+          if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+            lappend problems "$pin is not tied"
+          }
+        } elseif {$net ne "NULL"} {
+          set others [llength [$net getBTerms]]
+          foreach load [$net getITerms] {
+            if {$load ne $iterm && !($tie && [string match spare_* [[$load getInst] getName]])} {
+              incr others
+            }
+          }
+          if {$others > 0} {
+            lappend problems "$pin is connected to $others other pins"
+          }
+        }
+      }
+    }
+
+    set short {}
+    set spare_total 0
+    set tie_total 0
+    set cluster_total 0
+    foreach {region hierarchy clusters} $spare_regions {
+      set line {}
+      foreach {master count} [concat $spare_cluster_cells [list $spare_tie_cell 2]] {
+        set have [expr {[dict exists $found [list $region $master]] ? [dict get $found [list $region $master]] : 0}]
+        set need [expr {$count * $clusters}]
+        if {$have < $need} {
+          lappend short "$region $master $have of $need"
+        }
+        if {$master eq $spare_tie_cell} {
+          incr tie_total $have
+        } else {
+          incr spare_total $have
+        }
+        lappend line "$have [regsub {_ASAP7_75t_[A-Z]+$} $master {}]"
+      }
+      incr cluster_total $clusters
+      puts "note: spares $region, $clusters clusters: [join $line {, }]"
+    }
+    verdict "spares ($spare_total cells and $tie_total tie cells for $cluster_total clusters)" \
+      [expr {[llength $short] == 0 && [llength $problems] == 0}] \
+      [join [concat [lmap item $short {format "short of %s" $item}] [lrange $problems 0 9]] "; "]
+  }
 }
 
 puts "check_placed $mode: $passed passed, $failed failed"
