@@ -38,6 +38,7 @@ include tools/checks.mk
 include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk
+include lp/activity.mk
 
 # A stage runs again only when the content of its inputs changes. Its stamp holds
 # a hash of them and is rewritten only when that hash differs, so make sees an
