@@ -39,6 +39,7 @@ include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk
 include lp/activity.mk
+include tools/lp_proof.mk
 
 # A stage runs again only when the content of its inputs changes. Its stamp holds
 # a hash of them and is rewritten only when that hash differs, so make sees an
@@ -182,12 +183,12 @@ check-placed: $(place_db)
 	done
 
 # continuous integration
-# The function checks of 1.0, of the 1.1 sources and of the 1 GHz grade's sources
+# The function checks of 1.0, of the 1.1 sources, of the 1 GHz grade's sources and of 1.3's
 # run beside the flow to placement. Once placement fails, the
 # steps that read it are counted as failed without running.
 CI_DIR := $(BUILD)/ci
 CI_STEPS := place check-placed equivalence early check-floorplan check-cells
-CI_ALONE := check-memories sim-four-state eco-sim eco-sim-four-state
+CI_ALONE := check-memories sim-four-state eco-sim eco-sim-four-state lp-sim-four-state register-activity-cases
 
 .PHONY: function early
 function:
@@ -196,7 +197,7 @@ function:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/signoff-early
 
-ci: $(ECO_DESIGN) $(GRADE_DESIGN)
+ci: $(ECO_DESIGN) $(GRADE_DESIGN) $(LP_DESIGN)
 	mkdir -p $(CI_DIR)
 	passed=0; failed=0; \
 	report() { \
@@ -206,6 +207,7 @@ ci: $(ECO_DESIGN) $(GRADE_DESIGN)
 	( $(MAKE) --no-print-directory function > $(CI_DIR)/function.log 2>&1 ) & function_job=$$!; \
 	( $(MAKE) --no-print-directory eco-function > $(CI_DIR)/eco-function.log 2>&1 ) & eco_function_job=$$!; \
 	( $(MAKE) --no-print-directory grade-function > $(CI_DIR)/grade-function.log 2>&1 ) & grade_function_job=$$!; \
+	( $(MAKE) --no-print-directory lp-function > $(CI_DIR)/lp-function.log 2>&1 ) & lp_function_job=$$!; \
 	placed=1; \
 	for step in $(CI_STEPS); do \
 	  if [ $$placed = 0 ]; then echo "not run, placement failed" > $(CI_DIR)/$$step.log; report $$step 1; continue; fi; \
@@ -223,6 +225,8 @@ ci: $(ECO_DESIGN) $(GRADE_DESIGN)
 	report eco-function $$status; \
 	status=0; wait $$grade_function_job || status=$$?; \
 	report grade-function $$status; \
+	status=0; wait $$lp_function_job || status=$$?; \
+	report lp-function $$status; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
 

@@ -72,3 +72,14 @@ power-breakdown-bad:
 	cat $(POWER_BAD)/out.txt | tail -n 2; \
 	if [ $$status -eq 0 ]; then echo "the breakdown takes a power table with a short line"; exit 1; fi; \
 	grep -q 'unparsed line' $(POWER_BAD)/out.txt || { echo "refused for another reason"; exit 1; }
+
+# The placed check on the final layout, so that the spare cells are seen to
+# outlast the tree, repair, routing and fill
+.PHONY: lp-final-placed
+lp-final-placed: $(LP_DESIGN)
+	mkdir -p $(LP_DIR)/checks
+	CHECK_MODE=func CHECK_DB=$(LP_DIR)/final/$(TOP).odb BUILD_DIR=$(abspath $(LP_DIR)) \
+	  SDC_FILE=$(abspath $(LP_SDC)) SETTINGS_FILE=$(abspath $(LP_SETTINGS)) \
+	  $(call layout_check,scripts/check_placed.tcl,$(LP_DIR)/checks/final_placed.log) > /dev/null \
+	  || { tail -n 20 $(LP_DIR)/checks/final_placed.log; exit 1; }
+	grep -E '^(pass|FAIL|note: spares)' $(LP_DIR)/checks/final_placed.log

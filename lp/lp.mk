@@ -100,6 +100,7 @@ lp-checks: $(LP_DESIGN)
 	  $(LP_CHECKS) $$check || failed=1; \
 	done; \
 	tclsh scripts/cell_report.tcl --max-slvt-percent 32 $(LP_DIR)/final/$(TOP).v | grep -E 'SLVT' || failed=1; \
+	$(MAKE) --no-print-directory lp-final-placed || failed=1; \
 	[ $$failed = 0 ]
 
 lp-clock-tree: $(LP_DESIGN)
