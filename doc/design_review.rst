@@ -29,7 +29,14 @@ the RTL, bench and model of 1.1 are patches on those of 1.0. For release
 1.2, the 1 GHz grade, a fourth reviewer who had no part in it got the
 grade's section of the specification, its constraints, settings and limits
 and the statement of work, and tried for about ten minutes to break the
-plan, which gave R47 to R52. Every fix below is part of
+plan, which gave R47 to R52. For release 1.3, the low-power base, a fifth
+reviewer who had no part in it got the release's section of the
+specification and the statement of work, and tried for about ten minutes to
+break the clock gates with concrete cases, which gave R53 to R64. The cases
+that held were an insert whose window straddles two groups, a claim and an
+insert in one cycle, inserts back to back, the window's wrap at bucket 511,
+the enables' timing at SS, hold at FF, scan shift and capture through gated
+registers, and a reset in mid-frame. Every fix below is part of
 the Tahoua-RPE specification, and each finding is covered by a testbench run
 (``+test=NAME``) or a flow run. Later changes to the architecture get the
 same review.
@@ -482,3 +489,101 @@ same review.
        500 MHz phase of ``ctrl_clk_sync``, insertion tables, and the SRAM
        read slack at 1 GHz (512 to 594 ps)
      - ``make grade-macro-paths``, ``make grade-views`` (run r17)
+   * - R53
+     - A redirected insert into a full drain bucket near the end of its
+       group carries into the next group, whose gate would stay closed if
+       the enable took the window from ``own_select_q``
+     - serious
+     - The group enable takes the window's base from ``drain_select_q``
+       when the insert is redirected, and from ``own_select_q`` otherwise,
+       over the base buckets from four before the group to its last one
+     - ``make lp-equivalence``, bench runs ``late`` and ``loop`` on the 1.3
+       sources (run r20)
+   * - R54
+     - The plan named inserts and claims as the writes of the loop state,
+       but a leave clears closed bits too, and a skip moves the pointer past
+       a bucket
+     - minor
+     - The specification lists every event that writes the loop state and
+       the enable term that covers it. A skip writes no state, since the
+       skipped bucket is never closed or written (assertion ``skip_open``)
+     - ``make lp-equivalence``; ``skip_open`` in every bench run
+   * - R55
+     - The expected savings could not be recomputed: the number of groups,
+       the mean number enabled in a cycle and the cost of the gates and
+       their enable logic were not stated, and no reserve was kept
+     - serious
+     - The specification gives 32 groups of 16 buckets, 1.23 groups clocked
+       in a mean cycle on the workload, the 32 gates with their ORs, the
+       measured saving of each fix and the next cuts held in reserve
+     - ``make register-activity`` on the 1.2 and 1.3 sources,
+       ``make power-breakdown`` (runs r19, r20)
+   * - R56
+     - ``g_bank.read_data_q`` (512 bits, 0.62 mW) loads in every cycle but
+       is read only after an SRAM read or a write buffer hit, so a gate on
+       "accessed in the last cycle" would save about 0.5 mW
+     - minor
+     - Not taken: the register's value in idle cycles would change, so it
+       would differ from 1.1's and need an argument about the SRAM's
+       output in place of a register comparison. Listed as the next cut
+     - none; the figure is from run r20
+   * - R57
+     - The plan did not say what the 2.5 mW of each SRAM covers, so 62.5 mW
+       could be read with or without the SRAMs' Liberty power
+     - text only
+     - The specification says that sign-off adds the 2.5 mW on top of each
+       SRAM's Liberty power, and that 1.2 would read 63.8 mW without the
+       Liberty part
+     - the power check of sign-off (runs r19, r20)
+   * - R58
+     - Launch and capture registers of a loop path under different group
+       gates share less of their clock path, so the credit for the common
+       path falls and on-chip variation can cost setup or hold
+     - minor
+     - Timed as it is: sign-off's slack check at SS, TT and FF in both
+       modes
+     - the slack check of sign-off (run r20)
+   * - R59
+     - Each new gate adds a stage to its registers' clock path, which can
+       push the loop's insertion delay past 350 ps at SS
+     - minor
+     - Measured on the layout, not assumed
+     - ``make lp-clock-tree`` in both modes at SS, TT and FF (run r20)
+   * - R60
+     - The proof of the gates is only as strong as its method: a
+       one-hot invariant on the selects would need induction, and mutants
+       of an OR term of a group enable may survive the locked bench
+     - minor
+     - The proof is combinational once each gate is read as a load
+       enable, since every enable covers the whole window of any select
+       value, so no invariant is needed. The mutant check treats OR-term
+       mutants as the bench sees them, and the specification lists them as
+       a weakness, since the bench of 1.3 cannot be extended
+     - ``make lp-equivalence``, the mutants check of sign-off (run r20)
+   * - R61
+     - The plan's window of five buckets did not say that it wraps at 512,
+       how many groups there are, or that every enable is forced in reset
+     - text only
+     - The specification gives the window modulo 512, the 32 groups and
+       the reset term of every enable
+     - ``make lp-equivalence``, bench run ``resets`` (run r20)
+   * - R62
+     - The rewrite window was given as 64 bytes without its origin, so
+       the count of beats past it could not be checked
+     - text only
+     - The specification says that the window is the first 64 bytes of a
+       frame, one beat
+     - none; the count is from the workload run of the bench
+   * - R63
+     - The grade's power was given both as 68.1 and as 68.2 mW
+     - text only
+     - The specification gives 68.12 mW, which rounds to 68.1
+     - the power check of sign-off (run r19)
+   * - R64
+     - The plan said that the staged fields of ``u_regs`` load at a
+       commit, but they load on AXI4-Lite writes, and only the copies in
+       ``u_core_config`` load at a commit
+     - text only
+     - The specification and the patch say so, and the staged fields'
+       gate opens on a write to a mapped field
+     - ``make lp-equivalence``, bench run ``regs`` (run r20)

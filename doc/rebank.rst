@@ -42,24 +42,28 @@ lies beside the calendar banks' address paths. The 1 GHz grade (release
 1.2) is timed the same way on its own final layout with the parasitics of
 its sign-off check (run r17, ``make grade-macro-paths``): its cycle is
 250 ps shorter, and its read paths keep 512 to 594 ps and its address and
-write inputs 91 to 296 ps.
+write inputs 91 to 296 ps. Release 1.3, the same grade on a low-power base,
+is timed the same way on its final layout (run r20, ``make
+lp-macro-paths``). Its read paths keep 489 to 574 ps and its address and
+write inputs 105 to 327 ps. On a layout placed anew, the calendar banks' read
+paths lost 2 to 39 ps against 1.2 and the flow table's 10 to 55 ps.
 
-====================  =======================================  ==========  ==========  ==========
-Macro                 Use                                      1.0 (ps)    1.1 (ps)    1.2 (ps)
-====================  =======================================  ==========  ==========  ==========
-``g_bank[0]``         Calendar row 0 (even buckets), column 0  821.0       821.1       528.6
-``g_bank[1]``         Calendar row 0, column 1                 821.5       821.5       516.1
-``g_bank[2]``         Calendar row 0, column 2                 818.1       814.2       525.3
-``g_bank[3]``         Calendar row 0, column 3                 817.8       812.8       525.8
-``g_bank[4]``         Calendar row 1 (odd buckets), column 0   855.2       855.2       577.8
-``g_bank[5]``         Calendar row 1, column 1                 840.2       846.6       571.1
-``g_bank[6]``         Calendar row 1, column 2                 838.2       832.2       565.3
-``g_bank[7]``         Calendar row 1, column 3                 853.3       847.5       581.7
-flow pair 0, half 0   Flows 0 to 255, entry bits 63:0          780.6       780.0       511.6
-flow pair 0, half 1   Flows 0 to 255, entry bits 127:64        793.1       792.4       530.9
-flow pair 1, half 0   Flows 256 to 511, entry bits 63:0        836.5       836.5       579.6
-flow pair 1, half 1   Flows 256 to 511, entry bits 127:64      844.8       844.8       593.5
-====================  =======================================  ==========  ==========  ==========
+====================  =======================================  ==========  ==========  ==========  ==========
+Macro                 Use                                      1.0 (ps)    1.1 (ps)    1.2 (ps)    1.3 (ps)
+====================  =======================================  ==========  ==========  ==========  ==========
+``g_bank[0]``         Calendar row 0 (even buckets), column 0  821.0       821.1       528.6       489.3
+``g_bank[1]``         Calendar row 0, column 1                 821.5       821.5       516.1       502.1
+``g_bank[2]``         Calendar row 0, column 2                 818.1       814.2       525.3       494.1
+``g_bank[3]``         Calendar row 0, column 3                 817.8       812.8       525.8       493.9
+``g_bank[4]``         Calendar row 1 (odd buckets), column 0   855.2       855.2       577.8       574.3
+``g_bank[5]``         Calendar row 1, column 1                 840.2       846.6       571.1       569.5
+``g_bank[6]``         Calendar row 1, column 2                 838.2       832.2       565.3       562.2
+``g_bank[7]``         Calendar row 1, column 3                 853.3       847.5       581.7       564.9
+flow pair 0, half 0   Flows 0 to 255, entry bits 63:0          780.6       780.0       511.6       501.7
+flow pair 0, half 1   Flows 0 to 255, entry bits 127:64        793.1       792.4       530.9       516.1
+flow pair 1, half 0   Flows 256 to 511, entry bits 63:0        836.5       836.5       579.6       547.4
+flow pair 1, half 1   Flows 256 to 511, entry bits 127:64      844.8       844.8       593.5       538.6
+====================  =======================================  ==========  ==========  ==========  ==========
 
 ``g_bank[N]`` stands for ``u_calendar.g_bank[N].u_bank.u_sram.u_macro``, and
 a flow table macro is ``u_rewriter.u_head.g_context[N].u_sram.u_macro`` with

@@ -575,6 +575,10 @@ registers (276 flops, about 100 um2) and their hold buffers (about 740,
 about 45 um2) in its 336 um2, and soft placement blockages keep other logic
 out of it.
 
+Release 1.3 adds 70 clusters of spare cells, 980 cells in all, over the
+logic of the loop, the scaler, the rewriter, the intake and the fetch
+queue, for metal-only fixes (section Spare cells under Release 1.3).
+
 =====  =====  ==========================================================
 Edge   Pins   Ports
 =====  =====  ==========================================================
@@ -916,3 +920,300 @@ SRAMs ``g_bank[5]`` and ``g_bank[4]`` (run r17). That is within 2% on the
 margin is 0.19 points, about 1.3 mV.
 
 The grade's results, run by run, are in the runs table and the record of run r17.
+
+Release 1.3, low-power base
+===========================
+
+The appliance puts four replay engines at 1 GHz in 250 mW, so each engine
+may draw 62.5 mW on the workload, with each SRAM counted at 2.5 mW as for
+the grade. Release 1.3 is the 1 GHz grade of the 1.1 function within that
+budget, as the same drop-in: the outline, the ports, their pins and pin
+order and the supply bump map of release 1.0, the grade's constraints
+(``constraints/func_1ghz.sdc``, ``constraints/shift.sdc``) and every stated
+cycle. Its base layers are laid out anew, so it also carries spare cells
+(section Spare cells), and later fixes can be made with metal changes only.
+
+1.3 builds from the 1.1 sources with an RTL patch of its own
+(``lp/rtl.patch``), in its own build folder, with the flow settings of
+``lp/settings.tcl`` over the grade's. The testbench is the 1.1 bench,
+unchanged.
+
+Where the power goes
+--------------------
+
+The grade draws 68.12 mW on the workload (run r17, and the same layout in
+run r19), which rounds to 68.1. Sign-off computes it at TT from a
+gate-level run of the workload at 1 ns on the final netlist, with the
+extracted parasitics. On top of each SRAM's Liberty power it adds the
+limits' 2.5 mW, which no design change can move, so 30 of the 68.1 mW are
+fixed and the design owns 38.1 mW. Without the Liberty power of the SRAMs
+(4.3 mW, their clock and pin energy) the grade would read 63.8 mW.
+
+We split the per-instance table of run r19 by unit and by class with
+``scripts/power_breakdown.py`` (``make power-breakdown``). Registers and
+SRAMs keep their unit in their names. Every other cell (logic, clock
+buffers, repair and hold buffers) is given the unit of the nearest named
+cell that it drives. A clock buffer that feeds the registers of several
+units goes to one of them, so the clock column of a unit moves when the
+tree is built anew, and only its sum over units can be compared between
+layouts.
+
+===========================  ========  ======================================
+Class                        mW        Contents
+===========================  ========  ======================================
+SRAMs, fixed by the limits   30.0      12 x 2.5 mW
+registers                    17.3      18,227 scan flops, internal and output power
+clock network                7.6       928 tree buffers and 77 clock gates
+combinational                7.3       logic, repair and hold buffers
+SRAMs, Liberty               4.3       clock and pin energy of the accesses
+leakage                      1.7       1.55 mW of it in the SRAMs
+total                        68.1      the design owns 38.1 mW
+===========================  ========  ======================================
+
+===========================  =======  =======  =========  ======  ======  =====
+Unit                         Clock    Regs     Logic      SRAMs   Leak.   Total
+===========================  =======  =======  =========  ======  ======  =====
+``u_rewriter.u_head``        1.01     2.77     0.60       2.18    0.52    7.08
+``u_calendar.u_loop``        1.67     3.74     0.29       0       0.03    5.73
+``u_rewriter.u_crc``         0.78     2.23     2.15       0       0.01    5.17
+``u_calendar.g_bank``        0.65     0.91     0.27       2.12    1.06    5.01
+``u_scaler``                 0.31     1.62     0.42       0       0.01    2.36
+rewriter, other stages       1.32     4.11     1.85       0       0.01    7.29
+calendar, intake and fetch   1.13     0.65     0.57       0       0.02    2.37
+``u_core_config``            0.39     0.80     0.00       0       0.00    1.19
+``u_regs``                   0.26     0.48     0.01       0       0.00    0.75
+``u_clock_reset``            0.06     0.02     0.01       0       0.00    0.09
+no named load                0        0        1.09       0       0.00    1.09
+===========================  =======  =======  =========  ======  ======  =====
+
+The register groups below draw most. Their power is from run r19. The
+share of cycles in which a group is clocked (its clock gate open, or every
+cycle of its clock if it has none) and in which at least one of its bits
+changes is counted over the 5,240 cycles of the workload run after reset,
+on the 1.2 sources (``make register-activity``).
+
+=======================================  ======  =====  =======  ========
+Group                                    Bits    mW     Clocked  Changes
+=======================================  ======  =====  =======  ========
+loop ``count_q``                         1,536   1.86   100%     43.7%
+loop ``closed_q``, ``closed_behind_q``   1,024   1.24   100%     0.00%
+loop ``drain_select_q``                  512     0.32   51.1%    51.1%
+rewriter data stages (ten)               5,120   6.82   61.1%    61.1%
+``u_rewriter.u_head.in_data_q``          512     0.93   99.98%   61.1%
+``g_bank.read_data_q`` (eight)           512     0.62   100%     39.3%
+``u_core_config`` copies                 640     0.77   100%     0.02 to 0.31%
+``u_regs`` staged fields (``clk_ctrl``)  640     0.33   50%      0.04 to 1.2%
+scaler stages                            ~1,000  1.6    100%     34 to 51%
+=======================================  ======  =====  =======  ========
+
+The ``u_regs`` fields are clocked on every edge of ``clk_ctrl``, which is
+half of the ``clk`` cycles. An ungated scan flop draws about 1.21 uW at
+1 GHz when it never changes, so most register power is clock power. The
+rewriter's stages load on every beat, 61% of cycles on the workload, and
+change whenever they load: that is the work of the block. The occupancy
+loop's state and the configuration copies, on the other hand, are clocked
+in every cycle. Only 0.62 of the loop's 32 groups of 16 buckets change in a
+mean cycle, the closed bits never change on the workload, and the
+configuration copies change only at a commit.
+
+The 5.6 mW to be found
+----------------------
+
+To reach 62.5 mW, 5.6 mW of the 38.1 mW that the design owns must go,
+about 15%. We shared it out over these causes and fixes, and the last
+column gives what the layout of 1.3 measured (run r20, by unit against
+run r19):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 36 10 10
+
+   * - Cause
+     - 1.2 (mW)
+     - Fix
+     - Expected (mW)
+     - Measured (mW)
+   * - Loop state (``count_q``, ``closed_q``, ``closed_behind_q``, 2,560
+       bits) clocked every cycle, while an insert touches at most five
+       buckets and a claim or a leave one
+     - 5.73 in the loop
+     - Clock the state by 32 groups of 16 buckets (section Clock gates)
+     - 3.8
+     - 3.84
+   * - Configuration copies in ``u_core_config`` (640 bits) and the staged
+       fields of ``u_regs`` on ``clk_ctrl`` (640 bits), clocked every cycle
+     - 1.94 in both units
+     - Clock each through a gate whose enable is its load condition: a
+       commit for the copies, an AXI4-Lite write to a mapped field for the
+       staged fields, and an accepted write or read beat for the AXI4-Lite
+       data registers
+     - 1.4
+     - 1.78
+   * - Other registers that load under an enable but are clocked every
+       cycle: the calendar's pointer and stall count, the scaler's intake,
+       skid and stage registers, the rewriter's drop and unchanged counts
+     - about 0.4
+     - The same gates
+     - 0.3
+     - 0.50 in the calendar, scaler 0.21 worse
+   * - Cells upsized by the speed synthesis and repair on paths that have
+       slack
+     - part of 7.3
+     - Power recovery in the last setup repair, keeping the flow's margin
+     - 0.3
+     - 0, taken back by the repair
+   * - Total
+     -
+     -
+     - 5.8
+     - 5.73
+
+The loop's gates leave a mean of 1.23 of its 32 groups clocked in a cycle
+(at least one group in 75.7% of cycles), against 32 in 1.2, for 32 clock
+gates and two 20-input ORs and a select for each group. The loop now draws
+1.89 mW, of which 0.74 mW is its clock network, gates included. The
+configuration units draw 0.16 mW in all.
+
+The rest of the design moved by 0.38 mW in all, within the noise of a new
+layout: the rewriter, the CRC, the banks and the cells with no named load
+drew 0.17 mW more, mostly in their clock columns. The scaler drew 0.21 mW
+more. Its stage gate opens on ``advance``, which is high in every cycle of
+the workload, so it saves nothing there and its registers lost their
+enable muxes only. Its clock column rose from 0.31 to 0.80 mW, partly
+because its registers now hang on a tree of their own below the gate.
+
+1.3 draws 62.39 mW (run r20), 0.11 mW under the goal. That margin is thin.
+It holds on a rebuild, because the flow is repeatable to the byte, but any
+later change to the layout can take it. The next cuts, none of them taken,
+are these:
+
+* The scaler's stage gate out again, worth up to 0.5 mW of clock network if
+  the rise above is the gate's and not the tree's.
+* ``g_bank.read_data_q`` loaded only in the cycle after an SRAM read or a
+  write buffer hit, worth about 0.5 mW. Its value in other cycles would then
+  change, which no bench result reads, so the register would differ from
+  1.1's and the proof would need that argument in place of a register
+  comparison.
+* ``u_rewriter.u_head.context_rdata_q`` (128 bits, 0.19 mW, clocked in
+  every cycle) loaded only after a context read, under the same argument.
+
+The plan's other candidates are not taken, because the figures do not
+support them:
+
+* SRAM reads that no result uses. Each calendar SRAM draws 0.26 mW, which is
+  one access for each insert and each fetched slot on the workload (4,024
+  accesses over eight SRAMs in 5,249 cycles), and each of the two context
+  SRAMs in use draws 1.04 mW, one read a frame. The wrappers already stop
+  the macro's clock between accesses.
+* The rewriter's edit and checksum cones on beats past the rewrite window,
+  which is the first 64 bytes of a frame, one beat. On the workload 1,190
+  of 3,202 beats lie past it. Those cones draw 0.6 mW in all, so holding
+  them still would save about 0.2 mW, and their data registers must load on
+  every beat anyway.
+* The SLVT clock tree's leakage. All standard cells leak 0.12 mW at TT, and
+  the tree needs SLVT for its insertion limit.
+
+Clock gates
+-----------
+
+Every new gate is an ``rpe_clock_gate`` with ``scan_en`` on its test
+enable, as the existing ones are, so that scan shift and capture clock
+every register. The patch keeps every register, adds none and removes
+none. It adds clock gates and their enable logic, and moves each gated
+register into an ``always_ff`` block of its own on the gated clock. Each
+gate's enable is true in every cycle in which one of its registers could
+load a new value, and in reset for registers with a synchronous reset, so
+every register holds the same value in every cycle as in 1.1. The
+equivalence checker proves this against the 1.1 RTL with each gate read as
+a load enable (Tools notes).
+
+These events write the loop state, and each is covered by a group's
+enable:
+
+* An insert in the loop register (``loop_q``) adds to one bucket of its
+  window and sets the closed bits of the buckets it passes over. The window
+  is its base bucket and the four after it, modulo 512. The base comes from
+  ``own_select_q``, or from ``drain_select_q`` when the insert is
+  redirected to the drain bucket, so group ``g`` (buckets ``16g`` to
+  ``16g + 15``) is enabled when the selected base lies in buckets
+  ``16g - 4`` to ``16g + 15``, modulo 512. That includes a redirected insert
+  into a full drain bucket that carries past the end of its group.
+* A claim clears the count of the drain bucket, and a leave (a move or a
+  restart of the pointer) clears its closed bits. Group ``g`` is enabled
+  on ``claim_valid | leave`` when the drain bucket is in it.
+* A skip of an empty bucket writes no loop state, since the skipped bucket
+  is never closed or written (assertion ``skip_open``).
+* Reset enables every group, so a reset in mid-frame clears the state as
+  before.
+
+The enables are built from registered selects and the drain decision,
+never from the slot choice, so the one-cycle loop path from
+``drain_select_q`` through the slot choice to the counts is unchanged.
+They are ORs of the registered one-hot selects, about four levels, and
+reach the gates well inside the cycle.
+
+Each gate adds one stage to its registers' clock path, and the
+launch and capture registers of a loop path now often sit under different
+gates, so the common part of their clock paths is shorter. Sign-off times
+both at SS, TT and FF, and the project's clock tree check holds insertion
+and skew to their limits in both modes (run r20).
+
+A mutant that holds a new enable at 1 changes no output, because the
+register then loads every cycle, as in 1.1, and its next value equals its
+current one whenever the real enable is low. Sign-off's mutant check
+replaces such a mutant once its proof shows no output change, so it is
+not counted as a survivor. An enable held at 0 freezes the state, and the
+bench must catch it: ``make lp-gate-stuck`` holds group 3's gate closed in
+a copy of the sources and sees 11 of the 12 bench runs fail. A mutant of
+one OR term of a group enable (one bucket of the window left out) breaks
+the function only when an insert reaches that bucket from that base, which
+the locked bench may not do, and the bench of 1.3 cannot be extended. The
+proof covers every such term.
+
+Spare cells
+-----------
+
+1.3 carries 840 spare cells and 140 tie cells in 70 clusters, about 1% of
+its cells, so that a later fix can be made with metal changes only. Each
+cluster holds a mix from which a small gate-level fix can be built:
+
+=================  =====  ==============================================
+Cell               Count  Use
+=================  =====  ==============================================
+``INVx2``          2      inversion, and the select of the AO22 mux
+``BUFx2``          1      a repeater or a delay
+``NAND2x1``        2      any two-input function with the others
+``NOR2x1``         2
+``AOI22x1``        1      an and-or, or a mux with an inverter
+``XOR2x1``         1      a comparison or a parity bit
+``AO22x1``         1      a two-input mux with one inverter, since the kit has none
+``DFFHQNx1``       2      a new register, without scan
+``TIELOx1``        2      one for the gates' inputs, one for the flops'
+=================  =====  ==============================================
+
+The clusters are spread where the logic is, by the units' registers. The
+flow lays a 10 um grid over the placed core, gives each bin to the unit
+with the most registers in it, and spreads a unit's clusters over its bins
+by farthest-point seeding and a few rounds of centring, so that each
+cluster sits among its unit's cells.
+
+===========================  ========
+Unit                         Clusters
+===========================  ========
+``u_calendar.u_loop``        20
+``u_scaler``                 8
+``u_rewriter``               36
+``u_calendar.u_intake``      2
+``u_calendar.u_fetch``       4
+===========================  ========
+
+``flow/spares.tcl`` places them after the timing repair of placement and
+before its legalization, which makes room for them. Every input is tied
+low and every output is left open. The gates, the tie cells and the tie
+nets are dont_touch, so repair, the tree builder and fill leave them. The
+flops are not, because the tree builder stops on a dont_touch flop, and
+their clock pins are tied, so no tree reaches them. They count in the cell
+total and in the power (their leakage only). The placed check reports the
+clusters by unit and type and fails if one is short or wired
+(``make lp-checks``, ``make lp-spares-bad``). The final layout holds all
+980 of them, and its picture marks them (run r20).

@@ -83,3 +83,9 @@ lp-final-placed: $(LP_DESIGN)
 	  $(call layout_check,scripts/check_placed.tcl,$(LP_DIR)/checks/final_placed.log) > /dev/null \
 	  || { tail -n 20 $(LP_DIR)/checks/final_placed.log; exit 1; }
 	grep -E '^(pass|FAIL|note: spares)' $(LP_DIR)/checks/final_placed.log
+
+# Layout picture of 1.3 with its spare clusters marked, as in runs/
+.PHONY: lp-spare-picture
+lp-spare-picture: $(LP_DESIGN)
+	$(PYTHON_EXE) scripts/spare_picture.py --gds $(LP_DIR)/final/$(TOP).gds --def $(LP_DIR)/final/$(TOP).def \
+	  --out $(LP_DIR)/final/$(TOP)_1ghz_lp_spares.png --width 1000
