@@ -428,3 +428,65 @@ final layout with its sign-off parasitics (run r17).
    TT      ``clk``       209.0     219.4      236.6     27.6
    FF      ``clk``       176.2     186.8      199.6     23.4
    ======  ============  ========  =========  ========  =========
+
+Release 1.3
+===========
+
+Release 1.3 is the 1 GHz grade of the 1.1 function on a low-power base
+(Tahoua-RPE specification, section Release 1.3, low-power base). It fits the
+place of 1.0 and 1.2 in the chip: outline, ports, pins, pin order, supply
+connection, bump map and the budgets of 1.2 are unchanged, and ``clk`` and
+``clk_ctrl`` run at 1 GHz and 500 MHz as in 1.2, with ticks of 1 ns. It is a
+new build, so every other view changes. Take every view of 1.3 from
+``build/g1ghz_lp/views/`` (``make lp-views``), made and read back by the same
+rules as those of the other releases.
+
+What changes for the chip against 1.2:
+
+- Power. The block draws 62.4 mW on the workload (run r20) against 68.1 mW,
+  with each SRAM counted at 2.5 mW. The saving is in clock and register
+  power of state that seldom changes, so a chip's own power figures for
+  other traffic must be taken again from the new netlist.
+- Insertion delay. 45 new clock gates add a stage to most of the
+  occupancy loop's, the register file's and the scaler's clock paths. At SS
+  ``clk`` now reaches its registers in 272 to 332 ps (267 to 306 ps in 1.2),
+  with 59.9 ps of skew, and ``clk_ctrl`` in 381 to 386 ps (317 to 320 ps).
+  The chip must balance to the tables below.
+- Scan. The chains are stitched anew: 16 chains of 1,127 to 1,141 flops
+  with the same ports, but their flops and order differ from 1.2, so
+  patterns must be made again from the 1.3 netlist and chain file
+  (``build/g1ghz_lp/place/scan_chains.txt``). The new gates are transparent
+  while ``scan_en`` is high, as the old ones are, so shift and capture clock
+  every flop.
+- Spare cells. The block holds 70 clusters of spare cells (Tahoua-RPE
+  specification, section Spare cells), named
+  ``spare_UNIT_INDEX_CELL_N``, with their inputs tied low and their outputs
+  open. The netlist and LEF views carry them as ordinary cells. A metal-only
+  fix of the block reconnects them, and the chip must not remove them as
+  unused logic. Their 140 flops are in no scan chain.
+- The static drop is 1.78% on VDD and 1.75% on VSS (run r20), against
+  1.81% and 1.76% in 1.2, with the mesh and bumps unchanged. It is set by
+  the north calendar SRAMs, whose 2.5 mW each did not change.
+
+.. table:: Release 1.3, functional mode, run r20
+
+   ======  ============  ========  =========  ========  =========
+   Corner  Clock         Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
+   ======  ============  ========  =========  ========  =========
+   SS      ``clk``       271.8     283.6      331.7     59.9
+   SS      ``clk_ctrl``  381.1     383.1      385.7     4.7
+   TT      ``clk``       213.5     222.1      252.5     39.0
+   TT      ``clk_ctrl``  281.8     283.9      285.5     3.7
+   FF      ``clk``       181.9     189.8      210.0     28.1
+   FF      ``clk_ctrl``  227.8     230.0      231.8     4.1
+   ======  ============  ========  =========  ========  =========
+
+.. table:: Release 1.3, shift mode, run r20
+
+   ======  ============  ========  =========  ========  =========
+   Corner  Clock         Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
+   ======  ============  ========  =========  ========  =========
+   SS      ``clk``       271.8     284.6      331.7     59.9
+   TT      ``clk``       213.5     222.7      252.5     39.0
+   FF      ``clk``       181.9     190.1      210.0     28.1
+   ======  ============  ========  =========  ========  =========

@@ -38,6 +38,26 @@ tahoua_rpe-1ghz,setup_slack_ns,0.062598
 tahoua_rpe-1ghz,synth_cells,73612
 tahoua_rpe-1ghz,timed_endpoints,94550
 tahoua_rpe-1ghz,wire_length_um,661525
+tahoua_rpe-1ghz-lp,bench_beat_latency_cycles,11
+tahoua_rpe-1ghz-lp,bench_beat_per_kcycle,1000
+tahoua_rpe-1ghz-lp,bench_cycles,5249
+tahoua_rpe-1ghz-lp,bench_due_to_fetch_cycles,5
+tahoua_rpe-1ghz-lp,bench_fetch_per_kcycle,800
+tahoua_rpe-1ghz-lp,bench_insert_per_kcycle,800
+tahoua_rpe-1ghz-lp,bench_lag_due_to_fetch_cycles,5
+tahoua_rpe-1ghz-lp,cell_area_um2,13583.5
+tahoua_rpe-1ghz-lp,core_area_um2,39410.7
+tahoua_rpe-1ghz-lp,die_area_um2,41155.1
+tahoua_rpe-1ghz-lp,excepted_endpoints,8
+tahoua_rpe-1ghz-lp,exceptions,7
+tahoua_rpe-1ghz-lp,hold_slack_ns,0.004329
+tahoua_rpe-1ghz-lp,max_delays_ns,2.25
+tahoua_rpe-1ghz-lp,period_ns,1
+tahoua_rpe-1ghz-lp,power_mw,62.3913
+tahoua_rpe-1ghz-lp,setup_slack_ns,0.048015
+tahoua_rpe-1ghz-lp,synth_cells,73717
+tahoua_rpe-1ghz-lp,timed_endpoints,94669
+tahoua_rpe-1ghz-lp,wire_length_um,661838
 tahoua_rpe-eco11,bench_beat_latency_cycles,11
 tahoua_rpe-eco11,bench_beat_per_kcycle,1000
 tahoua_rpe-eco11,bench_cycles,5249
