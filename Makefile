@@ -188,7 +188,7 @@ check-placed: $(place_db)
 # steps that read it are counted as failed without running.
 CI_DIR := $(BUILD)/ci
 CI_STEPS := place check-placed equivalence early check-floorplan check-cells
-CI_ALONE := check-memories sim-four-state eco-sim eco-sim-four-state lp-sim-four-state register-activity-cases
+CI_ALONE := check-memories sim-four-state eco-sim eco-sim-four-state lp-sim lp-sim-four-state register-activity-cases
 
 .PHONY: function early
 function:
