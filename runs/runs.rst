@@ -29,6 +29,7 @@ r17   1 GHz grade, start of 1.1 layout   b658e18   1.1 layout   -186.7  -199k  -
 r17   1 GHz grade, attempt 1, record     b658e18   sign-off     +62.6   0      +6.6   -         0    13,462 um2
 r18   release 1.2, make signoff          70d13b1   sign-off     +62.6   0      +6.6   -         0    13,462 um2
 r19   all three, one make signoff        6d39719   sign-off     +62.6   0      +6.6   -         0    13,462 um2
+r20   1.3 low power, attempt 1, record   877e416   sign-off     +48.0   0      +4.3   -         0    13,584 um2
 ====  =================================  ========  ===========  ======  =====  =====  ========  ===  ===========
 
 r11 is the last whole run with SIGNOFF PASS (every check, the static drop at
@@ -72,3 +73,8 @@ rebuilt all three layouts byte for byte and signed off the grade and 1.1
 with the release bars and 1.0, each with every own check, and ended with
 exit 0 after 237 minutes at a peak of 31.4 GB. Its row gives the grade;
 1.0 and 1.1 read as in r13 and r16.
+
+r20 is release 1.3, the grade on a low-power base with spare cells: its
+first attempt, a new build with 45 clock gates and 980 spare cells, whose
+whole sign-off with ``--record`` ended SIGNOFF PASS with the power goal,
+62.39 mW against 62.5. No further attempt was needed.
