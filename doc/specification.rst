@@ -1076,7 +1076,7 @@ configuration units draw 0.16 mW in all.
 
 The rest of the design moved by 0.38 mW in all, within the noise of a new
 layout: the rewriter, the CRC, the banks and the cells with no named load
-drew 0.17 mW more, mostly in their clock columns. The scaler drew 0.21 mW
+drew 0.17 mW more, spread over their clock and logic columns. The scaler drew 0.21 mW
 more. Its stage gate opens on ``advance``, which is high in every cycle of
 the workload, so it saves nothing there and its registers lost their
 enable muxes only. Its clock column rose from 0.31 to 0.80 mW, partly
