@@ -18,7 +18,8 @@ table gives the 800 MHz block (releases 1.0 and 1.1). The 1 GHz grade
 (release 1.2) has the same ports and pins with ``clk`` at 1 GHz,
 ``clk_ctrl`` at 500 MHz and ``ctrl_clk_sync`` in phase with the chip's
 500 MHz clock, and every budget is 0.8 of the one below (400, 448, 500, 544
-and 1,000 ps). Its cycles at the ports are those of 1.1.
+and 1,000 ps). Its cycles at the ports are those of 1.1. Release 1.3, the
+grade on a low-power base, is the same at the ports and registers as 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +242,7 @@ values with the first byte on the wire as the most significant, so address
 per ns (1.0 is ``0x100000``). ``now`` counts ``clk`` cycles from 0 in the
 first cycle after the core reset ends. A tick is therefore 1.25 ns at
 800 MHz, where a scale of 0.8 replays at capture speed, and 1 ns in the
-1 GHz grade, where 1.0 does.
+1 GHz releases 1.2 and 1.3, where 1.0 does.
 
 What the ports guarantee
 ========================
