@@ -30,6 +30,7 @@ r17   1 GHz grade, attempt 1, record     b658e18   sign-off     +62.6   0      +
 r18   release 1.2, make signoff          70d13b1   sign-off     +62.6   0      +6.6   -         0    13,462 um2
 r19   all three, one make signoff        6d39719   sign-off     +62.6   0      +6.6   -         0    13,462 um2
 r20   1.3 low power, attempt 1, record   877e416   sign-off     +48.0   0      +4.3   -         0    13,584 um2
+r21   release 1.3, make signoff          656018e   sign-off     +48.0   0      +4.3   -         0    13,584 um2
 ====  =================================  ========  ===========  ======  =====  =====  ========  ===  ===========
 
 r11 is the last whole run with SIGNOFF PASS (every check, the static drop at
@@ -78,3 +79,10 @@ r20 is release 1.3, the grade on a low-power base with spare cells: its
 first attempt, a new build with 45 clock gates and 980 spare cells, whose
 whole sign-off with ``--record`` ended SIGNOFF PASS with the power goal,
 62.39 mW against 62.5. No further attempt was needed.
+
+r21 is the release run of 1.3: a ``make signoff`` from a clean checkout of
+``656018e``, one invocation, which rebuilt all four layouts byte for byte,
+refused three broken copies of the list of sums, signed off 1.3 with the
+release bars and 1.0 again, each with every own check, and ended with exit
+0 after 162 minutes at a peak of 28.5 GB. Its row gives 1.3; 1.0 reads as
+in r13.
