@@ -61,7 +61,9 @@ The spare cells went in after placement repair (``flow/spares.tcl``)::
     spares fetch: 4 clusters over 12 bins of its registers (12 its own)
     spares: 840 cells and 140 tie cells in 70 clusters
 
-The placed check on the final database (``make lp-final-placed``) finds
+The layout picture ``runs/tahoua_rpe_1ghz_lp.png`` is written by ``make
+lp-spare-picture`` from the final GDS and DEF, with each cluster as a red
+box. The placed check on the final database (``make lp-final-placed``) finds
 all of them, by unit and type, with every input tied and every output open,
 and ``make lp-spares-bad`` sees it fail on a copy with the first loop
 cluster deleted and one spare gate wired to another.
