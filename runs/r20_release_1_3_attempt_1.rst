@@ -191,7 +191,9 @@ Against 1.2
 
 The 1.2 column is run r17's (``scripts/release_table.py`` on the r17
 report), and the 1.3 column is generated the same way from this run's
-report. Placed cells include the 980 spare cells of 1.3; without them 1.3
+report, with the drop of each rail from the ir check, the clock figures
+from the clock tree check and the SLVT share from the cell report added by
+hand. Placed cells include the 980 spare cells of 1.3; without them 1.3
 has 85,883.
 
 ==========================  ========  ========
@@ -210,7 +212,8 @@ power, mW                   68.1      62.4
 SRAM power, mW              35.8      35.8
 clock power, mW             7.7       6.3
 leakage, mW                 1.66      1.75
-static drop, worst rail, %  1.81      1.78
+static drop, VDD, %         1.81      1.78
+static drop, VSS, %         1.76      1.75
 ``clk`` at SS, ps           267-306   272-332
 ``clk`` skew at SS, ps      39.3      59.9
 ``clk_ctrl`` at SS, ps      317-320   381-386
