@@ -152,7 +152,7 @@ BENCH4_TESTS ?=
 BENCH4_RTL ?= $(RTL_FILES)
 
 .PHONY: sim-four-state sim-four-state-bad
-sim-four-state: $(BUILD)/sim/bench
+sim-four-state: $(SIM_DIR)/bench
 	mkdir -p $(BENCH4_DIR)
 	passed=0; failed=0; \
 	while read -r args; do \
@@ -165,12 +165,12 @@ sim-four-state: $(BUILD)/sim/bench
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL $$name (exit $$status, see $$log)"; grep -E '^ERROR' $$log | head -n 3; \
 	  fi; \
-	done < <(if [ -n "$(BENCH4_TESTS)" ]; then printf '%s\n' $(BENCH4_TESTS); else jq -r '.bench.plusargs[]' design.json; fi); \
+	done < <(if [ -n "$(BENCH4_TESTS)" ]; then printf '%s\n' $(BENCH4_TESTS); else jq -r '.bench.plusargs[]' $(BENCH_DESIGN); fi); \
 	echo "four-state bench: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # bad input: the calendar with the empty flag of tests/cases/width_handover
-sim-four-state-bad: $(BUILD)/sim/bench
+sim-four-state-bad: $(SIM_DIR)/bench
 	rm -rf $(BENCH4_DIR)/bad && mkdir -p $(BENCH4_DIR)/bad
 	cp rtl/rpe_calendar.sv $(BENCH4_DIR)/bad/
 	patch -s -d $(BENCH4_DIR)/bad -p2 < tests/cases/width_handover/empty_flag_lag.patch
