@@ -40,6 +40,7 @@ include grade/grade.mk
 include lp/lp.mk
 include lp/activity.mk
 include tools/lp_proof.mk
+include eco14/eco14.mk
 
 # A stage runs again only when the content of its inputs changes. Its stamp holds
 # a hash of them and is rewritten only when that hash differs, so make sees an
@@ -91,6 +92,9 @@ synth: $(BUILD)/synth/cell_report.txt
 # simulation of the bench on the RTL
 SIM_DIR := $(BUILD)/sim
 SIM_THREADS ?= 4
+# BENCH_DESIGN names the description whose bench runs are run, BENCH_TESTS a few of them.
+BENCH_DESIGN ?= design.json
+BENCH_TESTS ?=
 SIM_INPUTS := design.json $(RTL_FILES) $(BENCH_FILES) scripts/sim_models.tcl
 
 $(SIM_DIR)/inputs.sha: $(SIM_INPUTS) FORCE
@@ -117,7 +121,7 @@ sim: $(SIM_DIR)/bench
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL $$name (see $(SIM_DIR)/$$name.log)"; \
 	  fi; \
-	done < <(jq -r '.bench.plusargs[]' design.json); \
+	done < <(if [ -n "$(BENCH_TESTS)" ]; then printf '%s\n' $(BENCH_TESTS); else jq -r '.bench.plusargs[]' $(BENCH_DESIGN); fi); \
 	echo "bench: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

@@ -1,0 +1,212 @@
+# Release 1.4: two defects of the 1.1 function fixed on the 1.3 layout with metal
+# changes only
+#
+# The 1.4 sources are the 1.3 sources (rtl/, eco/*.patch, lp/*.patch) with
+# eco14/rtl.patch, and the 1.4 bench is the 1.1 bench (tb/, eco/bench.patch)
+# with eco14/bench.patch, both applied to a copy under build/eco14/src. The
+# bench patch is also applied alone over the 1.3 sources, under
+# build/eco14/base/src, so that its cases can be seen to fail on 1.3.
+
+E14_DIR := $(BUILD)/eco14
+E14_SRC := $(E14_DIR)/src
+E14_BASE_SRC := $(E14_DIR)/base/src
+E14_RTL_PATCH := eco14/rtl.patch
+E14_BENCH_PATCH := eco14/bench.patch
+E14_DESIGN := $(E14_SRC)/design.json
+E14_BASE_DESIGN := $(E14_BASE_SRC)/design.json
+E14_RTL := $(addprefix $(E14_SRC)/,$(RTL_FILES))
+E14_BENCH := $(addprefix $(E14_SRC)/,$(BENCH_FILES))
+E14_BASE_RTL := $(addprefix $(E14_BASE_SRC)/,$(RTL_FILES))
+E14_BASE_BENCH := $(addprefix $(E14_BASE_SRC)/,$(BENCH_FILES))
+# the bench runs that 1.4 adds, one for each defect
+E14_TESTS := +test=width_collision +test=port_in_frame
+E14_SOURCE_INPUTS := design.json eco14/eco14.mk $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) $(LP_PATCHES) \
+  $(E14_RTL_PATCH) $(E14_BENCH_PATCH)
+E14_DESCRIPTION := $(LP_DESCRIPTION) | .bench.plusargs += ($$tests | split(" ") | map(. + " +period_ns=$(LP_PERIOD)"))
+
+$(E14_SRC)/inputs.sha: $(E14_SOURCE_INPUTS) FORCE
+	$(call stamp,1.4 sources,$(E14_SOURCE_INPUTS))
+
+$(E14_BASE_SRC)/inputs.sha: $(E14_SOURCE_INPUTS) FORCE
+	$(call stamp,1.4 bench on 1.3 sources,$(E14_SOURCE_INPUTS))
+
+# $(call e14_sources,FOLDER,PATCHES OF 1.4): the 1.3 sources, then the patches
+# of 1.4 named; the RTL patch touches rtl/ only and the bench patch tb/ only.
+define e14_sources
+	rm -rf $(1)/rtl $(1)/tb $(1)/model
+	mkdir -p $(1)
+	tar -c $(RTL_FILES) $(BENCH_FILES) | tar -x -C $(1)
+	for file in $(ECO_PATCHES) $(LP_PATCHES); do patch -s -d $(1) -p1 < $$file; done
+	if grep -E '^\+\+\+ ' $(E14_RTL_PATCH) | grep -qv '^+++ b/rtl/'; then echo "$(E14_RTL_PATCH) patches more than rtl/"; exit 1; fi
+	if grep -E '^\+\+\+ ' $(E14_BENCH_PATCH) | grep -qv '^+++ b/tb/'; then echo "$(E14_BENCH_PATCH) patches more than tb/"; exit 1; fi
+	for file in $(2); do patch -s -d $(1) -p1 < $$file; done
+	jq --arg src $(1) --arg sdc $(LP_SDC) --arg tests "$(E14_TESTS)" '$(E14_DESCRIPTION)' design.json > $(1)/design.json.new
+	mv $(1)/design.json.new $(1)/design.json
+endef
+
+$(E14_DESIGN): $(E14_SRC)/inputs.sha
+	$(call e14_sources,$(E14_SRC),$(E14_RTL_PATCH) $(E14_BENCH_PATCH))
+
+$(E14_BASE_DESIGN): $(E14_BASE_SRC)/inputs.sha
+	$(call e14_sources,$(E14_BASE_SRC),$(E14_BENCH_PATCH))
+
+$(E14_RTL) $(E14_BENCH): $(E14_DESIGN)
+	test -f $@
+
+$(E14_BASE_RTL) $(E14_BASE_BENCH): $(E14_BASE_DESIGN)
+	test -f $@
+
+.PHONY: e14-sources
+e14-sources: $(E14_DESIGN) $(E14_BASE_DESIGN)
+
+# Function checks of the 1.4 sources, and of the 1.4 bench on the 1.3 sources,
+# in folders of their own
+E14_ON_SOURCES = $(MAKE) --no-print-directory SIM_DIR=$(E14_DIR)/sim CHECKS_DIR=$(E14_DIR)/checks \
+  RTL_FILES="$(E14_RTL)" BENCH_FILES="$(E14_BENCH)" BENCH_PERIOD=$(LP_PERIOD) BENCH_DESIGN=$(E14_DESIGN)
+E14_ON_BASE = $(MAKE) --no-print-directory SIM_DIR=$(E14_DIR)/base/sim CHECKS_DIR=$(E14_DIR)/base/checks \
+  RTL_FILES="$(E14_BASE_RTL)" BENCH_FILES="$(E14_BASE_BENCH)" BENCH_PERIOD=$(LP_PERIOD) BENCH_DESIGN=$(E14_BASE_DESIGN)
+
+.PHONY: e14-sim e14-sim-four-state e14-sim-random-start e14-check-xprop e14-cases-on-1.3
+e14-sim: $(E14_DESIGN)
+	$(E14_ON_SOURCES) sim
+
+e14-sim-four-state: $(E14_DESIGN)
+	$(E14_ON_SOURCES) sim-four-state
+
+e14-sim-random-start: $(E14_DESIGN)
+	$(E14_ON_SOURCES) sim-random-start
+
+e14-check-xprop: $(E14_DESIGN)
+	$(E14_ON_SOURCES) check-xprop
+
+# The cases of 1.4 must fail on the 1.3 sources in both simulators, each of them,
+# with a failed check of the bench: a run that stops before its checks counts
+# as no answer.
+e14-cases-on-1.3: $(E14_BASE_DESIGN)
+	failed=0; \
+	for test in $(E14_TESTS); do \
+	  name=$$(echo "$$test" | tr -d '+'); \
+	  for simulator in sim sim-four-state; do \
+	    log=$$([ $$simulator = sim ] && echo $(E14_DIR)/base/sim/$$name.log || echo $(E14_DIR)/base/checks/bench4/$$name.log); \
+	    rm -f $$log; \
+	    if $(E14_ON_BASE) $$simulator BENCH_TESTS=$$test BENCH4_TESTS=$$test > $(E14_DIR)/base/$$simulator.$$name.out 2>&1; then \
+	      echo "case $$test passes on 1.3 in $$simulator"; failed=1; \
+	    elif grep -q '^BENCH FAIL' $$log 2> /dev/null; then \
+	      echo "case $$test fails on 1.3 in $$simulator, as it must: $$(grep -c '^ERROR\|^%Error\|error' $$log) error lines, first: $$(grep -m 1 -i 'error' $$log)"; \
+	    else \
+	      echo "case $$test gave no bench verdict on 1.3 in $$simulator (see $(E14_DIR)/base/$$simulator.$$name.out)"; failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	[ $$failed = 0 ]
+
+# Synthesis of the 1.4 RTL in its own folder, by the 1.3 rules. Its netlist is
+# what the sign-off proves the ECO layout against; the layout itself is not
+# built from it.
+E14_MAKE = $(MAKE) --no-print-directory BUILD=$(E14_DIR) SYNTH_FOR_SPEED=$(LP_SYNTH_FOR_SPEED) \
+  RTL_FILES="$(E14_RTL)" BENCH_FILES="$(E14_BENCH)" \
+  FUNC_SDC=$(LP_SDC) FLOW_SETTINGS="$(GRADE_SETTINGS) $(LP_SETTINGS)" \
+  BUILD_DIR=$(abspath $(E14_DIR)) SDC_FILE=$(abspath $(LP_SDC)) SETTINGS_FILE=$(abspath $(LP_SETTINGS))
+E14_SYNTH := $(E14_DIR)/synth/$(TOP).v
+
+.PHONY: e14-synth
+e14-synth: $(E14_DESIGN)
+	$(E14_MAKE) $(E14_DIR)/synth/cell_report.txt
+	grep -E '^(instances|logic cells|flops|macros|LVT|RVT|SLVT)' $(E14_DIR)/synth/cell_report.txt
+
+# The ECO stage on the 1.3 final database
+# The start is checked against the signed-off 1.3 DEF first. The stage rewires
+# the spares of eco14/eco14.list, routes the touched nets again and writes the
+# database, DEF and netlist; the changes against 1.3 are listed after it.
+E14_FINAL := $(E14_DIR)/final/$(TOP).odb
+E14_START := $(LP_DIR)/final/$(TOP)
+E14_LIST := eco14/eco14.list
+E14_LAYOUT_INPUTS := $(E14_START).odb $(E14_START).def flow/config.tcl $(GRADE_SETTINGS) $(LP_SETTINGS) \
+  flow/eco14.tcl $(E14_LIST) $(LP_SDC) scripts/def_changes.py
+E14_START_SUM = $(shell awk '$$2 == "g1ghz_lp/final/$(TOP).def" {print $$1}' $(RELEASED_SUMS))
+E14_LAYOUT_ENV = BUILD_DIR=$(abspath $(BUILD)) ECO14_OUT=$(abspath $(E14_DIR))/final SDC_FILE=$(abspath $(LP_SDC)) \
+  SETTINGS_FILE=$(abspath $(LP_SETTINGS)) THREADS=$(LAYOUT_THREADS)
+
+$(E14_DIR)/final/inputs.sha: $(E14_LAYOUT_INPUTS) FORCE
+	$(call stamp,eco14 LAYOUT_THREADS=$(LAYOUT_THREADS),$(E14_LAYOUT_INPUTS))
+
+$(E14_START).odb $(E14_START).def:
+	$(MAKE) --no-print-directory lp-final
+
+$(E14_FINAL): $(E14_DIR)/final/inputs.sha
+	test -n "$(E14_START_SUM)" || { echo "no 1.3 DEF sum in $(RELEASED_SUMS)"; exit 1; }
+	sum=$$(md5sum < $(E14_START).def | cut -d' ' -f1); \
+	  [ "$$sum" = "$(E14_START_SUM)" ] || { echo "the 1.3 DEF is $$sum, not the signed-off $(E14_START_SUM)"; exit 1; }
+	rm -rf $(E14_DIR)/views $(@D)/$(TOP).gds $(@D)/$(TOP).def $(@D)/$(TOP).v
+	mkdir -p $(@D)
+	$(E14_LAYOUT_ENV) $(call layout,flow/eco14.tcl,$(@D)/eco14.log) > /dev/null || { tail -n 40 $(@D)/eco14.log; exit 1; }
+	! grep -E '^\[(ERROR|WARNING DRT)' $(@D)/eco14.log
+	grep -E '^(eco: [0-9]|spare:|wire: touched)|ANT-000[12]|DRT-0199' $(@D)/eco14.log | tail -n 24
+	python3 scripts/def_changes.py $(E14_START).def $(@D)/$(TOP).def --list $(@D)/rewired.txt > $(@D)/changes.txt
+	cat $(@D)/changes.txt
+
+# GDS and hand-off views of 1.4, by the rules of 1.0, with the pin order of the
+# 1.3 floorplan, which the ECO keeps
+E14_ON_LAYOUT = BUILD_DIR=$(abspath $(E14_DIR)) SDC_FILE=$(abspath $(LP_SDC)) SETTINGS_FILE=$(abspath $(LP_SETTINGS)) \
+  $(MAKE) --no-print-directory BUILD=$(E14_DIR) FUNC_SDC=$(LP_SDC) FLOW_SETTINGS="$(GRADE_SETTINGS) $(LP_SETTINGS)" \
+  -o $(E14_FINAL) view_pins=$(LP_DIR)/floorplan/$(TOP).pins.tcl
+
+.PHONY: e14-final e14-views e14-views-cases
+e14-final: $(E14_FINAL)
+	$(E14_ON_LAYOUT) $(E14_DIR)/final/$(TOP).gds
+
+e14-views: e14-final
+	$(E14_ON_LAYOUT) views
+
+e14-views-cases: e14-views
+	$(E14_ON_LAYOUT) check-views-cases
+
+# Sign-off of 1.4 and its own checks
+E14_SIGNOFF_CONFIG := signoff/$(TOP)_eco14.toml
+E14_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)-eco14
+E14_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+E14_LAYOUT_CHECKS = $(MAKE) --no-print-directory BUILD=$(E14_DIR) SIM_DIR=$(E14_DIR)/sim CHECKS_DIR=$(E14_DIR)/checks \
+  RTL_FILES="$(E14_RTL)" BENCH_FILES="$(E14_BENCH)" BENCH_PERIOD=$(LP_PERIOD) BENCH_DESIGN=$(E14_DESIGN) \
+  FUNC_SDC=$(LP_SDC) FLOW_SETTINGS="$(GRADE_SETTINGS) $(LP_SETTINGS)" \
+  BUILD_DIR=$(abspath $(E14_DIR)) SDC_FILE=$(abspath $(LP_SDC)) SETTINGS_FILE=$(abspath $(LP_SETTINGS)) \
+  SCAN_NETLIST=$(E14_DIR)/final/$(TOP).v SCAN_CHAINS=$(LP_DIR)/place/scan_chains.txt \
+  CLOCK_DB=$(E14_FINAL) CLOCK_SPEF_DIR=$(abspath $(E14_SIGNOFF_DIR))/parasitics
+
+.PHONY: e14-own-checks e14-checks e14-clock-tree e14-function e14-floorplan e14-final-placed
+e14-own-checks:
+	failed=0; \
+	$(MAKE) --no-print-directory e14-checks || failed=1; \
+	$(MAKE) --no-print-directory e14-clock-tree || failed=1; \
+	[ $$failed = 0 ]
+
+e14-checks: $(E14_DESIGN)
+	failed=0; \
+	for check in check-memories check-xprop sim-random-start sim-four-state check-scan; do \
+	  $(E14_LAYOUT_CHECKS) $$check || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory e14-floorplan || failed=1; \
+	$(MAKE) --no-print-directory e14-final-placed || failed=1; \
+	tclsh scripts/cell_report.tcl --max-slvt-percent 32 $(E14_DIR)/final/$(TOP).v | grep -E 'SLVT' || failed=1; \
+	[ $$failed = 0 ]
+
+e14-clock-tree: $(E14_DESIGN)
+	$(E14_LAYOUT_CHECKS) check-clock-tree
+
+e14-function: $(E14_DESIGN)
+	signoff run $(E14_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff-e14-function
+
+# Floorplan and scan targets on the final DEF, which keeps the 1.3 floorplan
+e14-floorplan: $(E14_FINAL)
+	CHECK_STAGE=place CHECK_DB=$(E14_DIR)/final/$(TOP).def BUILD_DIR=$(abspath $(E14_DIR)) \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+# The placed check on the final layout: the spares of the ECO list are wired as
+# the list says, every other spare is still tied and open, and the spares left
+# are counted by region and type.
+e14-final-placed: $(E14_FINAL)
+	mkdir -p $(E14_DIR)/checks
+	CHECK_MODE=func CHECK_DB=$(E14_FINAL) SPARES_USED=$(abspath $(E14_LIST)) BUILD_DIR=$(abspath $(E14_DIR)) \
+	  SDC_FILE=$(abspath $(LP_SDC)) SETTINGS_FILE=$(abspath $(LP_SETTINGS)) \
+	  $(call layout_check,scripts/check_placed.tcl,$(E14_DIR)/checks/final_placed.log) > /dev/null \
+	  || { tail -n 20 $(E14_DIR)/checks/final_placed.log; exit 1; }
+	grep -E '^(pass|FAIL|note: spares)' $(E14_DIR)/checks/final_placed.log
