@@ -142,7 +142,32 @@ if {$mode eq "func"} {
   if {[llength $spare_regions] == 0} {
     puts "note: no spare cells in the settings"
   } else {
+    # Spares that an ECO list (SPARES_USED) wires are held to its nets instead.
+    set used [dict create]
+    set eco_list [setting_from_env SPARES_USED ""]
+    if {$eco_list ne ""} {
+      set channel [open $eco_list]
+      foreach line [split [read $channel] "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string match "#*" $line]} {
+          continue
+        }
+        if {[llength $line] != 4} {
+          error "$eco_list: not four fields: $line"
+        }
+        lassign $line inst_name pin_name before after
+        if {[string match spare_* $inst_name]} {
+          dict set used $inst_name $pin_name $after
+        }
+      }
+      close $channel
+      if {[dict size $used] == 0} {
+        error "$eco_list names no spare cell"
+      }
+    }
+
     set found [dict create]
+    set taken [dict create]
     set problems {}
     foreach inst [$block getInsts] {
       if {![regexp {^spare_(.+)_[0-9]+_[A-Za-z0-9]+_[0-9]+$} [$inst getName] -> region]} {
@@ -151,6 +176,10 @@ if {$mode eq "func"} {
       set master [[$inst getMaster] getName]
       dict incr found [list $region $master]
       set tie [string match TIE* $master]
+      set wired [expr {[dict exists $used [$inst getName]] ? [dict get $used [$inst getName]] : {}}]
+      if {[dict size $wired] > 0} {
+        dict incr taken [list $region $master]
+      }
       if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED}} {
         lappend problems "[$inst getName] is [$inst getPlacementStatus]"
       }
@@ -160,7 +189,13 @@ if {$mode eq "func"} {
         }
         set pin "[$inst getName]/[[$iterm getMTerm] getName]"
         set net [$iterm getNet]
-        if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+        if {[dict exists $wired [[$iterm getMTerm] getName]]} {
+          set want [dict get $wired [[$iterm getMTerm] getName]]
+          set now [expr {$net eq "NULL" ? "-" : [$net getName]}]
+          if {$now ne $want} {
+            lappend problems "$pin is on $now, not on $want as the ECO list says"
+          }
+        } elseif {[[$iterm getMTerm] getIoType] eq "INPUT"} {
           set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
           if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
             lappend problems "$pin is not tied"
@@ -185,6 +220,8 @@ if {$mode eq "func"} {
     set cluster_total 0
     foreach {region hierarchy clusters} $spare_regions {
       set line {}
+      set left {}
+      set spent {}
       foreach {master count} [concat $spare_cluster_cells [list $spare_tie_cell 2]] {
         set have [expr {[dict exists $found [list $region $master]] ? [dict get $found [list $region $master]] : 0}]
         set need [expr {$count * $clusters}]
@@ -197,9 +234,23 @@ if {$mode eq "func"} {
           incr spare_total $have
         }
         lappend line "$have [regsub {_ASAP7_75t_[A-Z]+$} $master {}]"
+        set gone [expr {[dict exists $taken [list $region $master]] ? [dict get $taken [list $region $master]] : 0}]
+        lappend left "[expr {$have - $gone}] [regsub {_ASAP7_75t_[A-Z]+$} $master {}]"
+        if {$gone > 0} {
+          lappend spent "$gone [regsub {_ASAP7_75t_[A-Z]+$} $master {}]"
+        }
       }
       incr cluster_total $clusters
       puts "note: spares $region, $clusters clusters: [join $line {, }]"
+      if {[dict size $used] > 0} {
+        puts "note: spares $region used by the ECO list: [expr {[llength $spent] ? [join $spent {, }] : {none}}]"
+        puts "note: spares $region left: [join $left {, }]"
+      }
+    }
+    dict for {name pins} $used {
+      if {[$block findInst $name] eq "NULL"} {
+        lappend problems "$name of the ECO list is not in the layout"
+      }
     }
     verdict "spares ($spare_total cells and $tie_total tie cells for $cluster_total clusters)" \
       [expr {[llength $short] == 0 && [llength $problems] == 0}] \
