@@ -187,12 +187,13 @@ check-placed: $(place_db)
 	done
 
 # continuous integration
-# The function checks of 1.0, of the 1.1 sources, of the 1 GHz grade's sources and of 1.3's
+# The function checks of 1.0, of the 1.1 sources, of the 1 GHz grade's sources, of 1.3's and of 1.4's
 # run beside the flow to placement. Once placement fails, the
 # steps that read it are counted as failed without running.
 CI_DIR := $(BUILD)/ci
 CI_STEPS := place check-placed equivalence early check-floorplan check-cells
-CI_ALONE := check-memories sim-four-state eco-sim eco-sim-four-state lp-sim lp-sim-four-state register-activity-cases
+CI_ALONE := check-memories sim-four-state eco-sim eco-sim-four-state lp-sim lp-sim-four-state register-activity-cases \
+  e14-sim e14-sim-four-state e14-cases-on-1.3
 
 .PHONY: function early
 function:
@@ -201,7 +202,7 @@ function:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/signoff-early
 
-ci: $(ECO_DESIGN) $(GRADE_DESIGN) $(LP_DESIGN)
+ci: $(ECO_DESIGN) $(GRADE_DESIGN) $(LP_DESIGN) $(E14_DESIGN) $(E14_BASE_DESIGN)
 	mkdir -p $(CI_DIR)
 	passed=0; failed=0; \
 	report() { \
@@ -212,6 +213,7 @@ ci: $(ECO_DESIGN) $(GRADE_DESIGN) $(LP_DESIGN)
 	( $(MAKE) --no-print-directory eco-function > $(CI_DIR)/eco-function.log 2>&1 ) & eco_function_job=$$!; \
 	( $(MAKE) --no-print-directory grade-function > $(CI_DIR)/grade-function.log 2>&1 ) & grade_function_job=$$!; \
 	( $(MAKE) --no-print-directory lp-function > $(CI_DIR)/lp-function.log 2>&1 ) & lp_function_job=$$!; \
+	( $(MAKE) --no-print-directory e14-function > $(CI_DIR)/e14-function.log 2>&1 ) & e14_function_job=$$!; \
 	placed=1; \
 	for step in $(CI_STEPS); do \
 	  if [ $$placed = 0 ]; then echo "not run, placement failed" > $(CI_DIR)/$$step.log; report $$step 1; continue; fi; \
@@ -231,6 +233,8 @@ ci: $(ECO_DESIGN) $(GRADE_DESIGN) $(LP_DESIGN)
 	report grade-function $$status; \
 	status=0; wait $$lp_function_job || status=$$?; \
 	report lp-function $$status; \
+	status=0; wait $$e14_function_job || status=$$?; \
+	report e14-function $$status; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
 
@@ -250,10 +254,10 @@ ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_JOBS ?= 6
-NEWEST_RELEASE := 1.3
+NEWEST_RELEASE := 1.4
 SIGNOFF_RELEASES := $(NEWEST_RELEASE) 1.0
-RELEASES := 1.3 1.2 1.0 1.1
-RELEASE_BUILDS := all eco eco-views grade-final grade-views lp-final lp-views
+RELEASES := 1.4 1.3 1.2 1.0 1.1
+RELEASE_BUILDS := all eco eco-views grade-final grade-views lp-final lp-views e14-synth e14-final e14-views
 
 # $(call judge,RELEASE,CONFIG AND FLAGS,OWN CHECKS,CLOCK TREE CHECK)
 # The clock tree check reads the parasitics that the sign-off writes, so it runs
@@ -269,7 +273,7 @@ define judge
 	[ $$failed = 0 ]
 endef
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 own-checks
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 own-checks
 signoff-1.0: all
 	$(call judge,1.0,$(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS),own-checks,check-clock-tree)
 
@@ -281,6 +285,9 @@ signoff-1.2: grade-final grade-views
 
 signoff-1.3: lp-final lp-views
 	$(call judge,1.3,$(LP_SIGNOFF_CONFIG) --release $(LP_SIGNOFF_FLAGS),lp-checks,lp-clock-tree)
+
+signoff-1.4: e14-synth e14-final e14-views
+	$(call judge,1.4,$(E14_SIGNOFF_CONFIG) --release $(E14_SIGNOFF_FLAGS),e14-checks,e14-clock-tree)
 
 # Own checks of 1.0 but the clock tree's (check-clock-tree), which reads the
 # parasitics of its sign-off

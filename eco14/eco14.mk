@@ -18,11 +18,12 @@ E14_RTL := $(addprefix $(E14_SRC)/,$(RTL_FILES))
 E14_BENCH := $(addprefix $(E14_SRC)/,$(BENCH_FILES))
 E14_BASE_RTL := $(addprefix $(E14_BASE_SRC)/,$(RTL_FILES))
 E14_BASE_BENCH := $(addprefix $(E14_BASE_SRC)/,$(BENCH_FILES))
-# the bench runs that 1.4 adds, one for each defect
-E14_TESTS := +test=width_collision +test=port_in_frame
+# The cases of each defect run inside the bench runs +test=width and
+# +test=frames, since the description holds at most 12 runs. Each can also run
+# alone, as below, to be seen failing on 1.3.
+E14_TESTS := +test=width_collision +test=port_in_frame +test=width +test=frames
 E14_SOURCE_INPUTS := design.json eco14/eco14.mk $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) $(LP_PATCHES) \
   $(E14_RTL_PATCH) $(E14_BENCH_PATCH)
-E14_DESCRIPTION := $(LP_DESCRIPTION) | .bench.plusargs += ($$tests | split(" ") | map(. + " +period_ns=$(LP_PERIOD)"))
 
 $(E14_SRC)/inputs.sha: $(E14_SOURCE_INPUTS) FORCE
 	$(call stamp,1.4 sources,$(E14_SOURCE_INPUTS))
@@ -40,7 +41,7 @@ define e14_sources
 	if grep -E '^\+\+\+ ' $(E14_RTL_PATCH) | grep -qv '^+++ b/rtl/'; then echo "$(E14_RTL_PATCH) patches more than rtl/"; exit 1; fi
 	if grep -E '^\+\+\+ ' $(E14_BENCH_PATCH) | grep -qv '^+++ b/tb/'; then echo "$(E14_BENCH_PATCH) patches more than tb/"; exit 1; fi
 	for file in $(2); do patch -s -d $(1) -p1 < $$file; done
-	jq --arg src $(1) --arg sdc $(LP_SDC) --arg tests "$(E14_TESTS)" '$(E14_DESCRIPTION)' design.json > $(1)/design.json.new
+	jq --arg src $(1) --arg sdc $(LP_SDC) '$(LP_DESCRIPTION)' design.json > $(1)/design.json.new
 	mv $(1)/design.json.new $(1)/design.json
 endef
 
@@ -79,7 +80,7 @@ e14-sim-random-start: $(E14_DESIGN)
 e14-check-xprop: $(E14_DESIGN)
 	$(E14_ON_SOURCES) check-xprop
 
-# The cases of 1.4 must fail on the 1.3 sources in both simulators, each of them,
+# The cases of 1.4 must fail on the 1.3 sources in both simulators, alone and in their runs,
 # with a failed check of the bench: a run that stops before its checks counts
 # as no answer.
 e14-cases-on-1.3: $(E14_BASE_DESIGN)
@@ -210,3 +211,36 @@ e14-final-placed: $(E14_FINAL)
 	  $(call layout_check,scripts/check_placed.tcl,$(E14_DIR)/checks/final_placed.log) > /dev/null \
 	  || { tail -n 20 $(E14_DIR)/checks/final_placed.log; exit 1; }
 	grep -E '^(pass|FAIL|note: spares)' $(E14_DIR)/checks/final_placed.log
+
+# A spare that the ECO list does not name is wired in a copy of the final
+# database. The placed check must fail on its spares line, and only there.
+E14_SPARES_BAD := $(E14_DIR)/spares_unlisted
+
+.PHONY: e14-spares-bad
+e14-spares-bad: $(E14_FINAL)
+	rm -rf $(E14_SPARES_BAD)
+	mkdir -p $(E14_SPARES_BAD)
+	BREAK_IN=$(E14_FINAL) BREAK_OUT=$(E14_SPARES_BAD)/$(TOP).odb \
+	  $(call layout_check,tests/cases/spares_unlisted/wire_unlisted.tcl,$(E14_SPARES_BAD)/break.log) > /dev/null \
+	  || { tail -n 20 $(E14_SPARES_BAD)/break.log; exit 1; }
+	status=0; CHECK_MODE=func CHECK_DB=$(E14_SPARES_BAD)/$(TOP).odb SPARES_USED=$(abspath $(E14_LIST)) \
+	  BUILD_DIR=$(abspath $(E14_DIR)) SDC_FILE=$(abspath $(LP_SDC)) SETTINGS_FILE=$(abspath $(LP_SETTINGS)) \
+	  $(call layout_check,scripts/check_placed.tcl,$(E14_SPARES_BAD)/check.log) > /dev/null || status=$$?; \
+	grep -E '^(pass|FAIL)' $(E14_SPARES_BAD)/check.log; \
+	if [ $$status -eq 0 ]; then echo "the placed check passes with an unlisted spare wired"; exit 1; fi; \
+	grep -q '^FAIL spares.*spare_scaler_1_INVx2_0/A is not tied' $(E14_SPARES_BAD)/check.log || { echo "no failed spares line for the unlisted spare"; exit 1; }; \
+	if grep '^FAIL' $(E14_SPARES_BAD)/check.log | grep -qv '^FAIL spares'; then echo "another check failed too"; exit 1; fi
+
+# A copy of the final DEF with one signal wire lifted from M7 to M8 must fail the
+# floorplan check's signal layers line, which reads the routed wires.
+.PHONY: e14-floorplan-bad
+e14-floorplan-bad: $(E14_FINAL)
+	mkdir -p $(E14_DIR)/floorplan_bad
+	awk '/^NETS/ {nets = 1} nets && !done && /NEW M7 \(/ {sub(/NEW M7 \(/, "NEW M8 ("); done = 1} {print}' \
+	  $(E14_DIR)/final/$(TOP).def > $(E14_DIR)/floorplan_bad/$(TOP).def
+	! cmp -s $(E14_DIR)/final/$(TOP).def $(E14_DIR)/floorplan_bad/$(TOP).def
+	status=0; CHECK_STAGE=place CHECK_DB=$(E14_DIR)/floorplan_bad/$(TOP).def BUILD_DIR=$(abspath $(E14_DIR)) \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(E14_DIR)/floorplan_bad/check.log 2>&1 || status=$$?; \
+	grep -E '^FAIL' $(E14_DIR)/floorplan_bad/check.log; \
+	grep -q '^FAIL signal layers: above M7' $(E14_DIR)/floorplan_bad/check.log || { echo "the lifted wire passed"; exit 1; }; \
+	if grep '^FAIL' $(E14_DIR)/floorplan_bad/check.log | grep -qv '^FAIL signal layers'; then echo "another check failed too"; exit 1; fi

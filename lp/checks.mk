@@ -89,3 +89,17 @@ lp-final-placed: $(LP_DESIGN)
 lp-spare-picture: $(LP_DESIGN)
 	$(PYTHON_EXE) scripts/spare_picture.py --gds $(LP_DIR)/final/$(TOP).gds --def $(LP_DIR)/final/$(TOP).def \
 	  --out $(LP_DIR)/final/$(TOP)_1ghz_lp_spares.png --width 1000
+
+# What 1.3 left unread (run r22): SLVT cells by stage, kind and unit against
+# 1.2, and the worst hold paths at FF with the clock gate on each side
+.PHONY: lp-vt-by-stage lp-hold-paths
+lp-vt-by-stage:
+	python3 scripts/vt_by_stage.py synth=$(LP_DIR)/synth/$(TOP).v place=$(LP_DIR)/place/$(TOP).def \
+	  cts=$(LP_DIR)/cts/$(TOP).def route=$(LP_DIR)/final/$(TOP).def
+
+lp-hold-paths:
+	mkdir -p $(LP_DIR)/checks
+	HOLD_REPORT_DB=$(LP_DIR)/final/$(TOP).odb HOLD_REPORT_SPEF=$(LP_SIGNOFF_DIR)/parasitics/FF.spef HOLD_REPORT_SDC=$(LP_SDC) \
+	  $(call layout,scripts/report_hold_paths.tcl,$(LP_DIR)/checks/hold_paths.log) > /dev/null \
+	  || { tail -n 20 $(LP_DIR)/checks/hold_paths.log; exit 1; }
+	sed -n '/^hold paths/,$$p' $(LP_DIR)/checks/hold_paths.log

@@ -285,11 +285,21 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [odb::getWireShapes $wire] {
-      if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        lappend high_nets [$net getName]
-        break
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    set high 0
+    while {!$high && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        if {[[$path_shape cget -layer] getRoutingLevel] > $top_level} {
+          set high 1
+          break
+        }
       }
+    }
+    if {$high} {
+      lappend high_nets [$net getName]
     }
   }
 }
