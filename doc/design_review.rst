@@ -36,7 +36,13 @@ break the clock gates with concrete cases, which gave R53 to R64. The cases
 that held were an insert whose window straddles two groups, a claim and an
 insert in one cycle, inserts back to back, the window's wrap at bucket 511,
 the enables' timing at SS, hold at FF, scan shift and capture through gated
-registers, and a reset in mid-frame. Every fix below is part of
+registers, and a reset in mid-frame. Before release 1.4, one reader went
+through the statement of work, the interface specification, this table and
+every RTL file of 1.3, simulated ``rpe_core_config`` alone and ran the
+rewriter with 1,200 random frames against a model of the specification,
+which gave R65 and R66. Both are defects of the 1.1 function that 1.2 and
+1.3 carry, and 1.4 fixes them on the 1.3 layout by rewiring spare cells.
+Every fix below is part of
 the Tahoua-RPE specification, and each finding is covered by a testbench run
 (``+test=NAME``) or a flow run. Later changes to the architecture get the
 same review.
@@ -587,3 +593,33 @@ same review.
      - The specification and the patch say so, and the staged fields'
        gate opens on a write to a mapped field
      - ``make lp-equivalence``, bench run ``regs`` (run r20)
+   * - R65
+     - Width commit collision. Width 0 in use, a commit of width 3
+       pending with intake held, then a commit of width 0 that the core
+       copies in the ``clk`` cycle in which the scaler and calendar first
+       become empty (``width_ready``): ``log2_q`` takes 3, the pending flag
+       is cleared against the old width and ``pending_log2_q`` takes 0, so
+       the block runs with 8-tick buckets, nothing pending and
+       ``BUCKET_LOG2`` reading 0
+     - moderate
+     - ``width_ready`` also needs no commit copy in that cycle. The commit
+       is handled first, and a width that still differs applies in the
+       next cycle with intake held. In the 1.3 layout this is a spare NOR2
+       and NAND2 of scaler cluster 1 (release 1.4)
+     - bench run ``width``: the second commit stepped over the cycles
+       around the emptying, with STATUS, ``BUCKET_LOG2`` and fetch times
+       checked against the model; fails on 1.3 and passes on 1.4 in both
+       simulators (``make e14-cases-on-1.3``, run r22)
+   * - R66
+     - TDEST within a frame. The head stage loads the port field
+       ``tuser[10:9]`` on every beat, so a two-beat frame with port 1 then
+       port 2 leaves with ``pkt_out_tdest`` 1 then 2, against the
+       interface specification, which gives every beat the first beat's
+       port
+     - low
+     - ``h1_port_q`` loads on a frame's first beat only. In the 1.3 layout
+       this is one spare AO22 for each bit, from rewriter clusters 27 and
+       33 (release 1.4)
+     - bench run ``frames``: frames of 2 to 5 beats whose later beats carry
+       every other port, back to back, under back-pressure and with gaps;
+       fails on 1.3 and passes on 1.4 in both simulators (run r22)

@@ -20,6 +20,11 @@ table gives the 800 MHz block (releases 1.0 and 1.1). The 1 GHz grade
 500 MHz clock, and every budget is 0.8 of the one below (400, 448, 500, 544
 and 1,000 ps). Its cycles at the ports are those of 1.1. Release 1.3, the
 grade on a low-power base, is the same at the ports and registers as 1.2.
+Release 1.4 is 1.3 with two fixes that this specification always asked for:
+``pkt_out_tdest`` holds the first beat's port for the whole frame, and a
+configuration commit that meets the cycle in which a pending width would
+apply is handled as below. Releases 1.0 to 1.3 miss both (design review R65
+and R66).
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +228,9 @@ flag and the rest is the descriptor as received.
 ``pkt_in_tuser`` carries the flow in bits 8:0 and the port in bits 10:9 on
 every beat, and bit 11 is high on the first beat of a frame. The flow table
 entry is chosen by the flow of the first beat, and ``pkt_out_tdest`` is the
-port of the first beat.
+port of the first beat on every beat of the frame, whatever port the later
+beats carry. Releases 1.0 to 1.3 give each beat its own port instead, so a
+frame whose later beats carry another port leaves over two ports (R66).
 
 Byte ``i`` of a beat is ``tdata[8i+7:8i]``, and byte 0 is the first byte on
 the wire (the first byte of the destination MAC). ``tkeep`` is contiguous
@@ -468,7 +475,12 @@ When requests meet
      - The commit is copied at once. If its width differs from the one in
        use it becomes the pending one, intake stays held until the scaler and
        the calendar are empty, and that width then applies. If it equals the
-       width in use, the pending change is dropped and intake resumes.
+       width in use, the pending change is dropped and intake resumes. This
+       holds also when the commit is copied in the very cycle in which the
+       scaler and calendar become empty: the commit goes first, and a width
+       that still differs applies one cycle later. Releases 1.0 to 1.3 apply
+       the old pending width in that cycle, so a commit back to the width in
+       use leaves the old pending width in use with nothing pending (R65).
    * - Any commit while the core is in reset
      - The commit waits, and it is copied once the core reset ends.
    * - AXI4-Lite read and write at the same time

@@ -110,10 +110,32 @@ E14_MAKE = $(MAKE) --no-print-directory BUILD=$(E14_DIR) SYNTH_FOR_SPEED=$(LP_SY
   BUILD_DIR=$(abspath $(E14_DIR)) SDC_FILE=$(abspath $(LP_SDC)) SETTINGS_FILE=$(abspath $(LP_SETTINGS))
 E14_SYNTH := $(E14_DIR)/synth/$(TOP).v
 
+# The netlist that sign-off proves the layout against: the 1.3 synthesis with
+# the fan-in cones of the registers that eco14/rtl.patch changes
+# (eco14/registers.txt) taken from the 1.4 synthesis. Against the whole 1.4
+# synthesis, whose flat optimisation restructured the CRC cones that it left
+# unchanged, sign-off's equivalence check left 32 CRC registers undecided
+# (run r22).
+E14_CONES := $(E14_DIR)/cones/$(TOP).v
+E14_CONES_INPUTS := $(LP_DIR)/synth/$(TOP).v $(E14_SYNTH) eco14/registers.txt scripts/synth_cones.py
+
+$(E14_DIR)/cones/inputs.sha: $(E14_CONES_INPUTS) FORCE
+	$(call stamp,1.4 cones,$(E14_CONES_INPUTS))
+
+$(E14_CONES): $(E14_DIR)/cones/inputs.sha
+	python3 scripts/synth_cones.py --base $(LP_DIR)/synth/$(TOP).v --patched $(E14_SYNTH) \
+	  --registers eco14/registers.txt --out $@.new > $(@D)/synth_cones.log || { cat $(@D)/synth_cones.log; exit 1; }
+	mv $@.new $@
+	tail -n 1 $(@D)/synth_cones.log
+
+$(LP_DIR)/synth/$(TOP).v:
+	$(MAKE) --no-print-directory lp-synth
+
 .PHONY: e14-synth
 e14-synth: $(E14_DESIGN)
 	$(E14_MAKE) $(E14_DIR)/synth/cell_report.txt
 	grep -E '^(instances|logic cells|flops|macros|LVT|RVT|SLVT)' $(E14_DIR)/synth/cell_report.txt
+	$(MAKE) --no-print-directory $(E14_CONES)
 
 # The ECO stage on the 1.3 final database
 # The start is checked against the signed-off 1.3 DEF first. The stage rewires
@@ -244,3 +266,17 @@ e14-floorplan-bad: $(E14_FINAL)
 	grep -E '^FAIL' $(E14_DIR)/floorplan_bad/check.log; \
 	grep -q '^FAIL signal layers: above M7' $(E14_DIR)/floorplan_bad/check.log || { echo "the lifted wire passed"; exit 1; }; \
 	if grep '^FAIL' $(E14_DIR)/floorplan_bad/check.log | grep -qv '^FAIL signal layers'; then echo "another check failed too"; exit 1; fi
+
+# Timing through the rewired spares and nets, on the parasitics of the 1.4
+# sign-off, one corner a session
+.PHONY: e14-paths
+e14-paths: $(E14_FINAL)
+	mkdir -p $(E14_DIR)/checks
+	for run in func,SS func,FF shift,SS shift,FF; do \
+	  mode=$${run%,*}; corner=$${run#*,}; log=$(E14_DIR)/checks/rewired_$${mode}_$$corner.log; \
+	  REWIRED_MODE=$$mode REWIRED_CORNER=$$corner REWIRED_SPEF=$(E14_SIGNOFF_DIR)/parasitics/$$corner.spef \
+	  BUILD_DIR=$(abspath $(BUILD)) SDC_FILE=$(abspath $(LP_SDC)) SETTINGS_FILE=$(abspath $(LP_SETTINGS)) \
+	    timeout $(CHECK_TIMEOUT_S) $(call layout,scripts/report_rewired_paths.tcl,$$log) > /dev/null 2>&1 \
+	    || { tail -n 20 $$log; exit 1; }; \
+	  grep -E '^(rewired paths|net |Startpoint|Endpoint)|slack \(' $$log; \
+	done

@@ -9,9 +9,13 @@ design = "build/eco14/src/design.json"
 # default time-out.
 patience = 6
 
-# Equivalence proves the ECO layout against the 1.4 RTL's own synthesis.
+# Equivalence proves the ECO layout against the 1.3 synthesis with the changed
+# registers' cones of the 1.4 synthesis (eco14/registers.txt). Against the
+# whole 1.4 synthesis it left 32 CRC registers undecided, whose cones that
+# synthesis had restructured (run r22). The rtl check compares the layout with
+# the 1.4 RTL itself.
 [files]
-synth = "build/eco14/synth/tahoua_rpe.v"
+synth = "build/eco14/cones/tahoua_rpe.v"
 def = "build/eco14/final/tahoua_rpe.def"
 gds = "build/eco14/final/tahoua_rpe.gds"
 
