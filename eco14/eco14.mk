@@ -280,3 +280,10 @@ e14-paths: $(E14_FINAL)
 	    || { tail -n 20 $$log; exit 1; }; \
 	  grep -E '^(rewired paths|net |Startpoint|Endpoint)|slack \(' $$log; \
 	done
+
+# Layout picture of 1.4: spare clusters in red, the spares that the ECO list
+# wires in green
+.PHONY: e14-picture
+e14-picture: e14-final
+	$(PYTHON_EXE) scripts/spare_picture.py --gds $(E14_DIR)/final/$(TOP).gds --def $(E14_DIR)/final/$(TOP).def \
+	  --used $(E14_LIST) --out $(E14_DIR)/final/$(TOP)_eco14.png --width 1000

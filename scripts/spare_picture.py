@@ -1,10 +1,11 @@
 """Layout picture with the spare cell clusters marked.
 
-    spare_picture.py --gds FINAL.gds --def FINAL.def --out PICTURE.png [--width PIXELS]
+    spare_picture.py --gds FINAL.gds --def FINAL.def --out PICTURE.png [--width PIXELS] [--used ECO_LIST]
 
 The clusters are read from the DEF's components named spare_REGION_INDEX_*, and
 each is drawn as a box over its cells, grown by a margin so that it can be seen
-at the size of the picture.
+at the size of the picture. With an ECO list, the clusters whose spares it
+wires are drawn larger and in green, and the untouched ones in red.
 """
 
 import argparse
@@ -16,6 +17,8 @@ import klayout.lay as lay
 
 COMPONENT = re.compile(r"^\s*-\s+(spare_(\w+?)_(\d+))_\S+\s+\S+\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 MARK_LAYER = (999, 0)
+USED_LAYER = (998, 0)
+USED_MARGIN_UM = 3.5
 MARK_MARGIN_UM = 2.0
 SHOWN_LAYERS = {(20, 0), (30, 0), (40, 0), (235, 0)}
 
@@ -23,6 +26,7 @@ SHOWN_LAYERS = {(20, 0), (30, 0), (40, 0), (235, 0)}
 def read_clusters(def_file):
     units = None
     clusters = {}
+    cells = {}
     with open(def_file) as handle:
         for line in handle:
             if units is None:
@@ -34,11 +38,28 @@ def read_clusters(def_file):
             if found:
                 name, region = found.group(1), found.group(2)
                 x, y = int(found.group(4)), int(found.group(5))
+                cells[line.split()[1]] = (x, y)
                 box = clusters.setdefault(name, [region, x, y, x, y])
                 box[1:] = [min(box[1], x), min(box[2], y), max(box[3], x), max(box[4], y)]
     if units is None:
         sys.exit(f"{def_file}: no UNITS line")
-    return units, clusters
+    return units, clusters, cells
+
+
+def read_used(eco_list):
+    used = set()
+    with open(eco_list) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 4:
+                sys.exit(f"{eco_list}: not four fields: {line.strip()}")
+            if words[0].startswith("spare_"):
+                used.add(words[0])
+    if not used:
+        sys.exit(f"{eco_list}: no spare cell")
+    return used
 
 
 def main():
@@ -47,9 +68,14 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1000)
+    parser.add_argument("--used")
     args = parser.parse_args()
 
-    units, clusters = read_clusters(args.def_file)
+    units, clusters, cells = read_clusters(args.def_file)
+    used = read_used(args.used) if args.used else set()
+    missing = sorted(used - set(cells))
+    if missing:
+        sys.exit(f"{args.def_file}: no spare cell {missing[0]}")
     if not clusters:
         sys.exit(f"{args.def_file}: no spare cells")
 
@@ -60,18 +86,25 @@ def main():
     mark = layout.layer(*MARK_LAYER)
     scale = layout.dbu * units
     margin = MARK_MARGIN_UM / layout.dbu
-    for region, x_min, y_min, x_max, y_max in clusters.values():
+    used_mark = layout.layer(*USED_LAYER)
+    used_margin = USED_MARGIN_UM / layout.dbu
+    used_clusters = {name.rsplit("_", 2)[0] for name in used}
+    for cluster, (region, x_min, y_min, x_max, y_max) in clusters.items():
         box = db.Box(x_min / scale, y_min / scale, x_max / scale, y_max / scale)
-        top.shapes(mark).insert(box.enlarged(margin, margin))
+        if cluster in used_clusters:
+            top.shapes(used_mark).insert(box.enlarged(used_margin, used_margin))
+        else:
+            top.shapes(mark).insert(box.enlarged(margin, margin))
     view.add_missing_layers()
 
     # Routing layers dimmed, the marks on top in solid red
     for layer in view.each_layer():
         shown = (layer.source_layer, layer.source_datatype) in SHOWN_LAYERS
-        marked = (layer.source_layer, layer.source_datatype) == MARK_LAYER
+        source = (layer.source_layer, layer.source_datatype)
+        marked = source in (MARK_LAYER, USED_LAYER)
         layer.visible = shown or marked
         if marked:
-            layer.fill_color = 0xFF2020
+            layer.fill_color = 0xFF2020 if source == MARK_LAYER else 0x20FF40
             layer.frame_color = 0xFFFFFF
             layer.dither_pattern = 0
             layer.width = 1
@@ -85,7 +118,7 @@ def main():
     for region, *_ in clusters.values():
         counts[region] = counts.get(region, 0) + 1
     listed = ", ".join(f"{region} {count}" for region, count in sorted(counts.items()))
-    print(f"spare picture: {len(clusters)} clusters marked ({listed}) in {args.out}")
+    print(f"spare picture: {len(clusters)} clusters marked ({listed}), {len(used)} used spares in {len(used_clusters)} clusters apart, in {args.out}")
 
 
 if __name__ == "__main__":
