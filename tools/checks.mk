@@ -3,6 +3,9 @@
 
 CHECKS_DIR := $(BUILD)/checks
 CHECK_TIMEOUT_S ?= 1800
+# The Makefile sets the simulation folder after this include, and the
+# four-state runs name its bench as a prerequisite, which is read here.
+SIM_DIR ?= $(BUILD)/sim
 
 # simulator command line
 check_sim = timeout $(CHECK_TIMEOUT_S) poppy sim --threads $(CHECK_THREADS) --timescale 1ns/1ps
