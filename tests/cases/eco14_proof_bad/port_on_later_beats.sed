@@ -1,0 +1,1 @@
+s/^\(    if (\)\(front_first) begin\)$/\1!\2/
