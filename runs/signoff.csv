@@ -78,3 +78,23 @@ tahoua_rpe-eco11,setup_slack_ns,0.064993
 tahoua_rpe-eco11,synth_cells,72517
 tahoua_rpe-eco11,timed_endpoints,94550
 tahoua_rpe-eco11,wire_length_um,701983
+tahoua_rpe-eco14,bench_beat_latency_cycles,11
+tahoua_rpe-eco14,bench_beat_per_kcycle,1000
+tahoua_rpe-eco14,bench_cycles,5249
+tahoua_rpe-eco14,bench_due_to_fetch_cycles,5
+tahoua_rpe-eco14,bench_fetch_per_kcycle,800
+tahoua_rpe-eco14,bench_insert_per_kcycle,800
+tahoua_rpe-eco14,bench_lag_due_to_fetch_cycles,5
+tahoua_rpe-eco14,cell_area_um2,13583.5
+tahoua_rpe-eco14,core_area_um2,39410.7
+tahoua_rpe-eco14,die_area_um2,41155.1
+tahoua_rpe-eco14,excepted_endpoints,8
+tahoua_rpe-eco14,exceptions,7
+tahoua_rpe-eco14,hold_slack_ns,0.004329
+tahoua_rpe-eco14,max_delays_ns,2.25
+tahoua_rpe-eco14,period_ns,1
+tahoua_rpe-eco14,power_mw,62.3927
+tahoua_rpe-eco14,setup_slack_ns,0.048028
+tahoua_rpe-eco14,synth_cells,73747
+tahoua_rpe-eco14,timed_endpoints,94669
+tahoua_rpe-eco14,wire_length_um,661984
