@@ -490,3 +490,50 @@ What changes for the chip against 1.2:
    TT      ``clk``       213.5     222.7      252.5     39.0
    FF      ``clk``       181.9     190.1      210.0     28.1
    ======  ============  ========  =========  ========  =========
+
+Release 1.4
+===========
+
+Release 1.4 is 1.3 with two fixes that the interface specification always
+asked for: ``pkt_out_tdest`` holds the first beat's port for the whole
+frame, and a configuration commit that meets the cycle in which a pending
+bucket width would apply no longer leaves the other width in use (design
+review R65 and R66). Everything else at the ports, the registers and in
+cycles is that of 1.3.
+
+The change is a metal-only ECO on the 1.3 final layout: four of its spare
+cells are rewired, and 17 nets are routed again. Every cell keeps its place
+and master, fillers included, so the base layers of 1.3 stand, and the
+sign-off configuration of 1.4 checks that against the 1.3 DEF. What the chip
+takes anew and what it keeps:
+
+==================================  ===========================================================
+View                                1.4 against 1.3
+==================================  ===========================================================
+GDS                                 new metal and vias on M1 to M7 and V1 to V6; base layers,
+                                    M8, V8 and M9 unchanged
+netlist                             new: four spare cells wired, 4 new nets, 13 nets with other
+                                    pins; same cells and names
+SPEF, each corner                   new, extracted from the new wiring
+Liberty timing views                new files, with every value within 0.02 ps of 1.3's (read
+                                    by comparing the files of the two view builds)
+LEF, pins, pin order, outline       unchanged
+scan chains and chain file          unchanged (``build/g1ghz_lp/place/scan_chains.txt``)
+supply connection, bump map         unchanged
+clock insertion and skew            unchanged: the tables of 1.3 hold (run r22)
+power                               62.39 mW on the workload, as 1.3 (run r22)
+==================================  ===========================================================
+
+Take every view of 1.4 from ``build/eco14/views/`` (``make e14-views``),
+made and read back by the same rules as those of the other releases.
+
+The test patterns of 1.3 shift through the same chains in the same order,
+so their load and unload sequences hold. Their expected captures do not all
+hold: ``u_core_config.log2_q``, ``width_apply_q`` and
+``u_rewriter.u_head.h1_port_q`` now have other next-state logic, and the
+four spares, which were tied, now have faults of their own. Make the
+patterns again from the 1.4 netlist, or mask the captures of those seven
+flops when 1.3's patterns are reused.
+
+A chip that holds 1.3 can take 1.4 by a metal-only change of its own, since
+the block's base layers and its LEF are those of 1.3.

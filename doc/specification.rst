@@ -1217,3 +1217,156 @@ total and in the power (their leakage only). The placed check reports the
 clusters by unit and type and fails if one is short or wired
 (``make lp-checks``, ``make lp-spares-bad``). The final layout holds all
 980 of them, and its picture marks them (run r20).
+
+Release 1.4, metal-only ECO
+===========================
+
+Release 1.4 is release 1.3 with two defects of the 1.1 function fixed (design
+review R65 and R66), made on the 1.3 layout by rewiring its spare cells.
+Every cell of the 1.3 final layout keeps its place and its master, fillers
+included, so only the signal wiring and vias from M1 to M7 change. It is 1.3
+in every other respect: the 1 GHz limits with the power goal of 62.5 mW,
+the same drop-in outline, pins and bumps, the same scan chains and the same
+stated cycles.
+
+1.4 builds from the 1.3 sources with an RTL patch of its own
+(``eco14/rtl.patch``) and from the 1.1 bench with a bench patch of its own
+(``eco14/bench.patch``), both applied to a copy under ``build/eco14/src``.
+The layout starts from the 1.3 final database, whose DEF must have the
+md5 sum of the signed-off run r20 (``signoff/released.md5``).
+
+The two fixes
+-------------
+
+================  ==========================================  ==============================================
+Defect            Case on 1.3                                 Fix in the RTL
+================  ==========================================  ==============================================
+R65, moderate     A configuration commit copied in the        ``width_ready`` also needs no commit copy in
+                  ``clk`` cycle in which a pending width      that cycle (``& ~cfg_copy``). The commit goes
+                  applies (``width_ready``) puts the old      first, and a width that still differs
+                  pending width into use and clears the       applies one cycle later with intake held.
+                  pending flag against the old width. A
+                  commit back to the width in use then
+                  leaves the other width in use, with
+                  nothing pending and ``BUCKET_LOG2``
+                  reading the committed one.
+R66, low          ``h1_port_q`` loads the port field on       ``h1_port_q`` loads on a frame's first beat
+                  every beat, so a frame whose later beats    only (``front_first``). The head stage's clock
+                  carry another port leaves over two ports.   gate opens as before.
+================  ==========================================  ==============================================
+
+Only ``log2_q``, ``width_apply_q`` and ``h1_port_q`` get another next
+state (``eco14/registers.txt``). No register, gate or cycle is added, and
+every clock gate of 1.3 loads as before, the configuration copies' gate
+included, since its enable (``cfg_copy | ~rst_n``) does not read
+``width_ready``. ``width_pending_q`` keeps its next state: in a cycle with a
+commit copy it takes the commit's branch either way. The equivalence checker
+proves the 1.4 RTL equal to the 1.3 RTL outside the two cases (Tools notes).
+
+Gate-level changes
+------------------
+
+In the 1.3 netlist ``width_ready`` is the AND5 ``_111027_`` (net
+``_055245_``) with its inverse ``net2261``. The four ``log2_q`` multiplexers
+(AO33) take it on one input group and its inverse on the other, and
+``width_apply_q`` takes it through an AND2. ``cfg_copy`` exists as net
+``_050049_`` with its inverse ``_050050_``. The fix needs both polarities of
+``width_ready & ~cfg_copy``, so a NOR2 of ``net2261`` and ``_050049_`` gives
+the true one and a NAND2 of ``_055245_`` and ``_050050_`` the inverse, each
+one gate deep. ``u_core_config`` has no spare cluster of its own, and scaler
+cluster 1 lies 7 um from the four multiplexers. Its wiring costs the most
+of the ECO: ``_050049_`` now reaches 60 um to the NOR2, and the new
+``width_ready`` net 51 um to ``width_apply_q``'s AND2.
+
+For R66, each bit of ``h1_port_q`` takes a spare AO22 as a two-input
+multiplexer, since the kit has none: ``front_first & front_user[9+b] |
+in_frame_q & h1_port_q[b]``. Both select polarities and the register's
+true output already exist as nets (``_018184_``, ``_025596_``, and the
+inverters ``_083825_`` and ``_084635_``), so no spare inverter is needed.
+Rewriter clusters 27 and 33 lie between the registers and their drivers.
+
+==============================  ========  ===============================  ============
+Spare cell                      Defect    Cluster centre (um)              Farthest pin
+==============================  ========  ===============================  ============
+``spare_scaler_1_NOR2x1_0``     R65       scaler 1, (157.3, 27.3)          60.3 um
+``spare_scaler_1_NAND2x1_0``    R65       scaler 1                         51.7 um
+``spare_rewriter_27_AO22x1_0``  R66       rewriter 27, (206.5, 156.9)      16.1 um
+``spare_rewriter_33_AO22x1_0``  R66       rewriter 33, (212.9, 167.1)      19.1 um
+==============================  ========  ===============================  ============
+
+``eco14/eco14.list`` gives every pin that moves, with its net in 1.3 and in
+1.4, 27 pins in all, and its comments give the derivation above. Four of
+the 840 spare cells are used, and the ties stay: scaler cluster 1 has one
+NAND2 and one NOR2 left, rewriter clusters 27 and 33 have no AO22 left, and
+the other 67 clusters are whole. The placed check on the final layout holds
+each used spare to the nets of the list, fails on any other wired spare
+(``make e14-spares-bad``), and counts the spares left by unit and type
+(``make e14-final-placed``).
+
+The ECO stage
+-------------
+
+``flow/eco14.tcl`` (``make e14-final``) reads the 1.3 final database with the
+routing stage's libraries, constraints and layer adjustment, checks that
+every pin of the list is on its 1.3 net, moves the pins, removes the wires
+of the 17 nets that the list names and routes them again: global route of
+those nets alone, then detailed route with every other wire in place. It
+then checks that no cell moved or changed its master and writes the
+database, DEF and netlist. GDS and hand-off views follow by the rules of
+1.0. ``scripts/def_changes.py`` compares the DEF with 1.3's: components,
+pins and supply wiring are equal, and only the 17 nets differ.
+
+Verification
+------------
+
+The bench of 1.4 adds one case for each defect, run inside the bench runs
+``width`` and ``frames``, since the design may list no more than 12 runs.
+The width case commits width 3 behind one stored descriptor, then commits
+width 0 again, stepped one cycle at a time from 8 cycles before to 8
+after the cycle in which the scaler and calendar become empty. It places
+each step from the ports alone (the commit's write response against the
+held descriptor's fetch) and checks STATUS, ``BUCKET_LOG2`` and the fetch
+times of ten later descriptors against the model. The port case sends 320
+frames of 2 to 5 beats whose later beats carry every other port, back to
+back, under back-pressure and with gaps, and checks ``pkt_out_tdest`` on
+every beat. Both fail on the 1.3 sources in both simulators and pass on
+1.4 (``make e14-cases-on-1.3``, ``make e14-sim e14-sim-four-state``).
+
+Sign-off proves the layout's netlist against two references. Its rtl check
+compares it with the 1.4 RTL. Its equivalence check compares it with a
+netlist of the 1.4 RTL that is the 1.3 synthesis with the fan-in cones of
+the changed registers taken from the 1.4 synthesis
+(``scripts/synth_cones.py``, ``make e14-synth``). Against the whole 1.4
+synthesis, that check left 32 CRC registers undecided, because flat
+synthesis had built their XOR trees anew although their RTL did not change
+(run r22).
+
+Wiring and timing
+-----------------
+
+The router moved no net but the 17 touched ones (run r22). Their wire went
+from about 155 um to 303 um, and the layout's from 661,837 um to 661,984
+um. Shapes changed on M1 to M7 and on V1 to V6, 13 layers: the long
+``cfg_copy`` and ``width_ready`` branches of R65 climb to M6 and M7, and
+every via stack from a pin starts on M1. M8, V8 and M9, the supply mesh,
+are unchanged, as sign-off's frozen check holds them. A fix that must keep
+to fewer masks would need the router held to lower layers for those nets
+alone, which the flow does not do.
+
+Timing through the rewired logic stays far from the limits (``make
+e14-paths``, sign-off parasitics of run r22, one corner a session). At SS
+the worst setup path through a spare runs from ``u_scaler.skid_valid_q``
+through the AND5, its inverter and the NOR2 to ``log2_q[2]`` with +227.8 ps,
+where 1.3 had +300.5 ps at that register. Through the AO22s it is +641.9 ps
+(+703.0 ps before). At FF the worst hold path through a spare is
+``in_frame_q`` through the AO22 of rewriter cluster 33 to ``h1_port_q[1]``,
++43.2 ps.
+
+Power
+-----
+
+1.4 draws 62.393 mW on the workload against 62.391 mW for 1.3 (runs r22
+and r20), 0.107 mW under the goal of 62.5 mW. The four spares now switch
+and the new wire adds load, which sign-off puts at 0.001 mW of clock network
+and 0.001 mW of logic. The breakdown by unit (``make power-breakdown`` on
+either run) is otherwise that of 1.3.
