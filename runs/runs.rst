@@ -31,6 +31,7 @@ r18   release 1.2, make signoff          70d13b1   sign-off     +62.6   0      +
 r19   all three, one make signoff        6d39719   sign-off     +62.6   0      +6.6   -         0    13,462 um2
 r20   1.3 low power, attempt 1, record   877e416   sign-off     +48.0   0      +4.3   -         0    13,584 um2
 r21   release 1.3, make signoff          656018e   sign-off     +48.0   0      +4.3   -         0    13,584 um2
+r22   1.4 metal ECO, attempt 2, record   ff92711   sign-off     +48.0   0      +4.3   -         0    13,584 um2
 ====  =================================  ========  ===========  ======  =====  =====  ========  ===  ===========
 
 r11 is the last whole run with SIGNOFF PASS (every check, the static drop at
@@ -86,3 +87,11 @@ refused three broken copies of the list of sums, signed off 1.3 with the
 release bars and 1.0 again, each with every own check, and ended with exit
 0 after 162 minutes at a peak of 28.5 GB. Its row gives 1.3; 1.0 reads as
 in r13.
+
+r22 is release 1.4, two defects fixed on the 1.3 layout by rewiring four
+spare cells: 17 nets rerouted and no cell added, moved or resized. Its
+first whole sign-off was stopped once the bench (14 runs and probes into
+the design) and the equivalence check (32 restructured CRC registers
+undecided against the whole 1.4 synthesis) had failed. The second, with
+the bench cases inside two runs and the cone netlist, ended SIGNOFF PASS
+with the power goal, 62.393 mW. Its row gives that attempt.
