@@ -46,7 +46,10 @@ write inputs 91 to 296 ps. Release 1.3, the same grade on a low-power base,
 is timed the same way on its final layout (run r20, ``make
 lp-macro-paths``). Its read paths keep 489 to 574 ps and its address and
 write inputs 105 to 327 ps. On a layout placed anew, the calendar banks' read
-paths lost 2 to 39 ps against 1.2 and the flow table's 10 to 55 ps.
+paths lost 2 to 39 ps against 1.2 and the flow table's 10 to 55 ps. Release
+1.4, a metal-only change of 1.3, reads the same to 0.1 ps on its own
+sign-off parasitics (run r22, ``make e14-macro-paths``), so the 1.3 column
+stands for it.
 
 ====================  =======================================  ==========  ==========  ==========  ==========
 Macro                 Use                                      1.0 (ps)    1.1 (ps)    1.2 (ps)    1.3 (ps)

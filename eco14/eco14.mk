@@ -287,3 +287,10 @@ e14-paths: $(E14_FINAL)
 e14-picture: e14-final
 	$(PYTHON_EXE) scripts/spare_picture.py --gds $(E14_DIR)/final/$(TOP).gds --def $(E14_DIR)/final/$(TOP).def \
 	  --used $(E14_LIST) --out $(E14_DIR)/final/$(TOP)_eco14.png --width 1000
+
+# read-path and write-path slack of every SRAM at SS, for the rebank note
+.PHONY: e14-macro-paths
+e14-macro-paths: $(E14_FINAL)
+	MACRO_REPORT_DB=$(abspath $(E14_FINAL)) MACRO_REPORT_SPEF=$(abspath $(E14_SIGNOFF_DIR))/parasitics/SS.spef \
+	  $(MAKE) --no-print-directory BUILD=$(E14_DIR) CHECKS_DIR=$(E14_DIR)/checks BUILD_DIR=$(abspath $(E14_DIR)) \
+	  SDC_FILE=$(abspath $(LP_SDC)) SETTINGS_FILE=$(abspath $(LP_SETTINGS)) macro-paths
