@@ -1312,8 +1312,11 @@ every pin of the list is on its 1.3 net, moves the pins, removes the wires
 of the 17 nets that the list names and routes them again: global route of
 those nets alone, then detailed route with every other wire in place. It
 then checks that no cell moved or changed its master and writes the
-database, DEF and netlist. GDS and hand-off views follow by the rules of
-1.0. ``scripts/def_changes.py`` compares the DEF with 1.3's: components,
+database, DEF and netlist. The fillers of 1.3 stay where they are, since no
+cell moves, and the rewired nets route over them as over any cell. GDS and
+hand-off views follow by the rules of 1.0. The stage takes no list from a
+sign-off run, and its thread count is pinned (8), so it repeats to the
+byte. ``scripts/def_changes.py`` compares the DEF with 1.3's: components,
 pins and supply wiring are equal, and only the 17 nets differ.
 
 Verification
