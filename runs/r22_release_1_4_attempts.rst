@@ -134,7 +134,8 @@ check reports the spares:
     note: spares rewriter left: 72 INVx2, 36 BUFx2, 72 NAND2x1, 72 NOR2x1, 36 AOI22x1, 36 XOR2x1, 34 AO22x1, 72 DFFHQNx1, 72 TIELOx1
     pass spares (840 cells and 140 tie cells for 70 clusters)
 
-The loop, intake and fetch clusters are whole. ``make e14-spares-bad`` wires
+The loop, intake and fetch clusters are whole. The views of 1.4 read back
+cleanly, and ``make e14-views-cases`` refused all 16 broken copies. ``make e14-spares-bad`` wires
 one spare inverter that the list does not name, and the check fails on its
 spares line alone.
 
