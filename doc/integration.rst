@@ -520,7 +520,7 @@ Liberty timing views                new files, with every value within 0.02 ps o
 LEF, pins, pin order, outline       unchanged
 scan chains and chain file          unchanged (``build/g1ghz_lp/place/scan_chains.txt``)
 supply connection, bump map         unchanged
-clock insertion and skew            unchanged: the tables of 1.3 hold (run r22)
+clock insertion and skew            the tables of 1.3 hold, within 0.1 ps (runs r22, r23)
 power                               62.39 mW on the workload, as 1.3 (run r22)
 ==================================  ===========================================================
 

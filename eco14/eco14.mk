@@ -294,3 +294,21 @@ e14-macro-paths: $(E14_FINAL)
 	MACRO_REPORT_DB=$(abspath $(E14_FINAL)) MACRO_REPORT_SPEF=$(abspath $(E14_SIGNOFF_DIR))/parasitics/SS.spef \
 	  $(MAKE) --no-print-directory BUILD=$(E14_DIR) CHECKS_DIR=$(E14_DIR)/checks BUILD_DIR=$(abspath $(E14_DIR)) \
 	  SDC_FILE=$(abspath $(LP_SDC)) SETTINGS_FILE=$(abspath $(LP_SETTINGS)) macro-paths
+
+# The 1.4 final netlist proved against the 1.4 RTL, guided by the stages of the
+# 1.3 synthesis, from which all but the rewired logic comes. Sign-off's own
+# equivalence check proves it against the cone netlist.
+E14_PROOF_DIR_LAYOUT = $(realpath $(E14_DIR))/equivalence
+
+.PHONY: e14-layout-equivalence
+e14-layout-equivalence: $(E14_FINAL) $(E14_DESIGN)
+	rm -rf $(E14_PROOF_DIR_LAYOUT)
+	$(MAKE) --no-print-directory PROOF_DIR=$(E14_PROOF_DIR_LAYOUT) RTL_FILES="$(E14_RTL)" \
+	  E14_NETLIST=$(E14_DIR)/final/$(TOP).v E14_STAGES=$(LP_DIR)/synth/stages e14-layout-equivalence-run
+
+.PHONY: e14-layout-equivalence-run
+e14-layout-equivalence-run:
+	$(run_reference)
+	tclsh tools/drop_port.tcl scan_out $(E14_NETLIST) $(PROOF_DIR)/inputs/netlist.v
+	cp -r $(E14_STAGES) $(PROOF_DIR)/inputs/stages
+	$(run_equivalence)

@@ -293,6 +293,11 @@ Not checked or weak
   cones. The whole 1.4 synthesis is proved against nothing but the RTL
   through the rtl check's comparison of the layout, which rests on random
   runs only where it leaves points undecided.
+- ``make e14-layout-equivalence``, a proof of the 1.4 final netlist against
+  the 1.4 RTL with the project's equivalence checker, guided by the stages
+  of the 1.3 synthesis, gave no answer: 84 compare points undecided after
+  900 s (exit 2), with 224 points resting on registers that it could not
+  pair. It was tried once, after r22, and not pursued.
 - 13 layers change. The flow has no way to hold the rewired nets to fewer
   layers without moving every net above that layer.
 - The bench cannot see the cycle of the commit copy from the ports, so that
