@@ -32,6 +32,7 @@ r19   all three, one make signoff        6d39719   sign-off     +62.6   0      +
 r20   1.3 low power, attempt 1, record   877e416   sign-off     +48.0   0      +4.3   -         0    13,584 um2
 r21   release 1.3, make signoff          656018e   sign-off     +48.0   0      +4.3   -         0    13,584 um2
 r22   1.4 metal ECO, attempt 2, record   ff92711   sign-off     +48.0   0      +4.3   -         0    13,584 um2
+r23   release 1.4, make signoff          f7782a1   sign-off     +48.0   0      +4.3   -         0    13,584 um2
 ====  =================================  ========  ===========  ======  =====  =====  ========  ===  ===========
 
 r11 is the last whole run with SIGNOFF PASS (every check, the static drop at
@@ -95,3 +96,10 @@ the design) and the equivalence check (32 restructured CRC registers
 undecided against the whole 1.4 synthesis) had failed. The second, with
 the bench cases inside two runs and the cone netlist, ended SIGNOFF PASS
 with the power goal, 62.393 mW. Its row gives that attempt.
+
+r23 is the release run of 1.4: a ``make signoff`` from a clean checkout of
+``f7782a1``, one invocation, which rebuilt all five layouts byte for byte,
+1.4's ECO layout among them, refused three broken copies of the list of
+sums, signed off 1.4 with the release bars and 1.0 again, each with every
+own check, and ended with exit 0 after 177 minutes at a peak of 29.0 GB.
+Its row gives 1.4; 1.0 reads as in r13.
