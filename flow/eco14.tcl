@@ -10,7 +10,7 @@ set out_dir [setting_from_env ECO14_OUT $build_dir/eco14/final]
 file mkdir $out_dir
 
 # The session is set up as the routing stage's: without timing and the layer
-# adjustment, the router left every rewired net open at one of its pins.
+# adjustment, the router left 15 of the 17 rewired nets open at one pin each.
 define_corners slow fast
 foreach lib $slow_libs {
   read_liberty -corner slow $lib

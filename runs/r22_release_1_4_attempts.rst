@@ -42,10 +42,10 @@ ECO stage
 
 The first try of ``flow/eco14.tcl`` read the 1.3 database without the
 routing stage's libraries, constraints and layer adjustment. Detailed
-routing then left each of the 17 rewired nets open at one pin, 15 opens
-reported as "more nets than tracks", although the nets had routed there in
-1.3. Unwiring two nets of 1.3 with no edit at all and routing them again
-failed the same way, and with the routing stage's session set up as in
+routing then left 15 of the 17 rewired nets open at one pin each, reported
+as too few tracks there, although the nets had routed there in 1.3.
+Unwiring two nets of 1.3 with no edit at all and routing them again failed
+the same way, and with the routing stage's session set up as in
 ``flow/route.tcl`` the same two nets, and then the whole ECO, routed with no
 violation. The stage now sets the session up that way.
 
