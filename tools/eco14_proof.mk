@@ -94,3 +94,47 @@ e14-equivalence-bad: $(E14_DESIGN) $(LP_DESIGN)
 	  0) echo "$(E14_BAD_SED): equivalence exit 0, the proof passes on a broken copy"; exit 1 ;; \
 	  *) echo "$(E14_BAD_SED): equivalence exit $$status, no answer"; exit 1 ;; \
 	esac
+
+# The 1.4 final netlist against the whole synthesis of the 1.4 RTL, register by
+# register from the first clock (registers: paired, mode strict), with scan_en
+# held at 0 and the scan outputs made inner wires in both. Sign-off's equiv check
+# proves the layout against the cone netlist, since its bounded proof leaves the
+# 32 CRC registers whose XOR trees the whole synthesis built anew undecided; this
+# proof stands in for it on the whole synthesis. Only exit 0 with its verdict
+# passes.
+E14_SYNTH_PROOF = $(realpath $(BUILD))/eco14/synth_proof
+E14_SYNTH_PROOF_BAD = $(realpath $(BUILD))/eco14/synth_proof_bad
+
+# $(call e14_synth_proof,FOLDER,CANDIDATE NETLIST) leaves the exit code in FOLDER/status.
+define e14_synth_proof
+	test -d $(dir $(1))
+	rm -rf $(1)
+	mkdir -p $(1)/inputs
+	tclsh tools/drop_port.tcl scan_out $(E14_SYNTH) $(1)/inputs/golden.v
+	tclsh tools/drop_port.tcl scan_out $(2) $(1)/inputs/netlist.v
+	sed -e 's|@LIBS@|$(foreach lib,$(PROOF_LIBS),"$(lib)",)|' -e 's|,]|]|' \
+	  -e 's|@TOP@|$(TOP)|g' -e 's|@WALL@|$(PROOF_WALL_S)|' -e 's|@THREADS@|$(PROOF_THREADS)|' \
+	  tools/eco14_synth_equivalence.yaml > $(1)/job.yaml
+	cd $(1) && { eqcheck --config job.yaml > check.log 2>&1 && status=0 || status=$$?; \
+	  grep -v 'search is at work' check.log | tail -n 8 | cut -c 1-400; echo $$status > status; }
+endef
+
+.PHONY: e14-synth-equivalence e14-synth-equivalence-bad
+e14-synth-equivalence: $(E14_FINAL) e14-synth
+	$(call e14_synth_proof,$(E14_SYNTH_PROOF),$(E14_DIR)/final/$(TOP).v)
+	status=$$(cat $(E14_SYNTH_PROOF)/status); \
+	echo "1.4 final netlist against the whole 1.4 synthesis: equivalence exit $$status"; \
+	[ $$status = 0 ] && grep -q 'Verdict: EQUIVALENT (exit 0)' $(E14_SYNTH_PROOF)/check.log
+
+# The same proof with the 1.3 final netlist, which lacks the ECO, as candidate.
+# Only a difference (exit 1) that a trace shows passes.
+e14-synth-equivalence-bad: $(E14_START).odb e14-synth
+	$(call e14_synth_proof,$(E14_SYNTH_PROOF_BAD),$(E14_START).v)
+	status=$$(cat $(E14_SYNTH_PROOF_BAD)/status); \
+	case $$status in \
+	  1) grep -q 'Verdict: NOT-EQUIVALENT (exit 1).*a trace differs' $(E14_SYNTH_PROOF_BAD)/check.log \
+	       || { echo "exit 1 without a differing trace in $(E14_SYNTH_PROOF_BAD)/check.log"; exit 1; }; \
+	     echo "1.3 final netlist against the whole 1.4 synthesis: equivalence exit 1, the difference is found" ;; \
+	  0) echo "1.3 final netlist against the whole 1.4 synthesis: equivalence exit 0, the proof passes without the ECO"; exit 1 ;; \
+	  *) echo "1.3 final netlist against the whole 1.4 synthesis: equivalence exit $$status, no answer"; exit 1 ;; \
+	esac
