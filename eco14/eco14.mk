@@ -210,6 +210,8 @@ e14-checks: $(E14_DESIGN)
 	$(MAKE) --no-print-directory e14-floorplan || failed=1; \
 	$(MAKE) --no-print-directory e14-final-placed || failed=1; \
 	tclsh scripts/cell_report.tcl --max-slvt-percent 32 $(E14_DIR)/final/$(TOP).v | grep -E 'SLVT' || failed=1; \
+	$(MAKE) --no-print-directory e14-synth-equivalence || failed=1; \
+	$(MAKE) --no-print-directory e14-synth-equivalence-bad || failed=1; \
 	[ $$failed = 0 ]
 
 e14-clock-tree: $(E14_DESIGN)
@@ -217,6 +219,15 @@ e14-clock-tree: $(E14_DESIGN)
 
 e14-function: $(E14_DESIGN)
 	signoff run $(E14_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff-e14-function
+
+# Sign-off's equivalence check on the variant whose files.synth is the whole 1.4
+# synthesis. The check leaves the CRC registers undecided there, which
+# signoff/pending holds open with e14-synth-equivalence standing in, so the run
+# ends SIGNOFF PARTIAL with equiv failed and pending.
+.PHONY: e14-whole-synthesis-equiv
+e14-whole-synthesis-equiv: $(E14_FINAL) e14-synth
+	signoff run $(E14_SIGNOFF_CONFIG) -D variant=-whole -D netlist=synth --only equiv \
+	  --out $(E14_DIR)/signoff-whole-synthesis-equiv
 
 # Floorplan and scan targets on the final DEF, which keeps the 1.3 floorplan
 e14-floorplan: $(E14_FINAL)

@@ -3,7 +3,7 @@
 # eco14/rtl.patch, under build/eco14/src; the layout is the 1.3 final database
 # with the spares of eco14/eco14.list rewired, in build/eco14/final.
 include = "signoff/tahoua_rpe_1ghz_lp.limits.toml"
-name = "tahoua_rpe-eco14"
+name = "tahoua_rpe-eco14$variant"
 design = "build/eco14/src/design.json"
 # The shift-mode audit at SS takes about 70 minutes at 84,000 cells, past the
 # default time-out.
@@ -12,10 +12,17 @@ patience = 6
 # Equivalence proves the ECO layout against the 1.3 synthesis with the changed
 # registers' cones of the 1.4 synthesis (eco14/registers.txt). Against the
 # whole 1.4 synthesis it left 32 CRC registers undecided, whose cones that
-# synthesis had restructured (run r22). The rtl check compares the layout with
-# the 1.4 RTL itself.
+# synthesis had restructured (run r22). The variant on the whole synthesis,
+# -D variant=-whole -D netlist=synth (make e14-whole-synthesis-equiv), keeps
+# that item open; make e14-synth-equivalence proves the layout against the
+# whole synthesis with the project's own checker. The rtl check compares the
+# layout with the 1.4 RTL itself.
+[vars]
+variant = ""
+netlist = "cones"
+
 [files]
-synth = "build/eco14/cones/tahoua_rpe.v"
+synth = "build/eco14/$netlist/tahoua_rpe.v"
 def = "build/eco14/final/tahoua_rpe.def"
 gds = "build/eco14/final/tahoua_rpe.gds"
 
