@@ -138,3 +138,31 @@ e14-synth-equivalence-bad: $(E14_START).odb e14-synth
 	  0) echo "1.3 final netlist against the whole 1.4 synthesis: equivalence exit 0, the proof passes without the ECO"; exit 1 ;; \
 	  *) echo "1.3 final netlist against the whole 1.4 synthesis: equivalence exit $$status, no answer"; exit 1 ;; \
 	esac
+
+# The whole 1.4 synthesis against the 1.4 RTL, with the stages of that
+# synthesis as hints and the job of the placed-netlist proof (equivalence.yaml).
+# With e14-synth-equivalence it carries the 1.4 layout to the 1.4 RTL in two
+# steps, where the direct proof (e14-layout-equivalence) gives no answer.
+E14_SYNTH_RTL_PROOF = $(realpath $(BUILD))/eco14/synth_rtl_proof
+E14_SYNTH_RTL_PROOF_BAD = $(realpath $(BUILD))/eco14/synth_rtl_proof_bad
+
+.PHONY: e14-synth-rtl-equivalence e14-synth-rtl-equivalence-bad
+e14-synth-rtl-equivalence: e14-synth $(E14_DESIGN)
+	rm -rf $(E14_SYNTH_RTL_PROOF)
+	$(MAKE) --no-print-directory PROOF_DIR=$(E14_SYNTH_RTL_PROOF) RTL_FILES="$(E14_RTL)" \
+	  E14_NETLIST=$(E14_SYNTH) E14_STAGES=$(E14_DIR)/synth/stages e14-layout-equivalence-run
+	grep -q 'Verdict: EQUIVALENT (exit 0)' $(E14_SYNTH_RTL_PROOF)/check.log
+
+# The same proof with the 1.3 synthesis, which lacks both fixes, as candidate.
+# Only a difference (exit 1) passes.
+e14-synth-rtl-equivalence-bad: e14-synth $(E14_DESIGN) $(LP_DIR)/synth/$(TOP).v
+	rm -rf $(E14_SYNTH_RTL_PROOF_BAD)
+	$(MAKE) --no-print-directory PROOF_DIR=$(E14_SYNTH_RTL_PROOF_BAD) RTL_FILES="$(E14_RTL)" \
+	  E14_NETLIST=$(LP_DIR)/synth/$(TOP).v E14_STAGES=$(E14_DIR)/synth/stages e14-layout-equivalence-run \
+	  > $(E14_DIR)/synth_rtl_proof_bad.log 2>&1 || true
+	if grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(E14_SYNTH_RTL_PROOF_BAD)/check.log; then \
+	  echo "1.3 synthesis against the 1.4 RTL: equivalence exit 1, the difference is found"; \
+	  grep -o 'suspect: [^ ]*' $(E14_SYNTH_RTL_PROOF_BAD)/check.log | head -n 4; \
+	else \
+	  echo "1.3 synthesis against the 1.4 RTL: no difference found (see $(E14_DIR)/synth_rtl_proof_bad.log)"; exit 1; \
+	fi
