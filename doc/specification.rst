@@ -1342,7 +1342,14 @@ the changed registers taken from the 1.4 synthesis
 (``scripts/synth_cones.py``, ``make e14-synth``). Against the whole 1.4
 synthesis, that check left 32 CRC registers undecided, because flat
 synthesis had built their XOR trees anew although their RTL did not change
-(run r22).
+(run r22). The variant of the 1.4 sign-off whose netlist is the whole 1.4
+synthesis (``make e14-whole-synthesis-equiv``) therefore keeps that check
+open in the pending list, and in its place the project's own equivalence
+check proves the layout's netlist equal to the whole 1.4 synthesis,
+register by register from the first clock, with ``scan_en`` at 0 (``make
+e14-synth-equivalence``, run r24). The same proof on the 1.3 layout's
+netlist finds the difference (``make e14-synth-equivalence-bad``). Both
+run among 1.4's own checks.
 
 Wiring and timing
 -----------------

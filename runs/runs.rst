@@ -33,6 +33,7 @@ r20   1.3 low power, attempt 1, record   877e416   sign-off     +48.0   0      +
 r21   release 1.3, make signoff          656018e   sign-off     +48.0   0      +4.3   -         0    13,584 um2
 r22   1.4 metal ECO, attempt 2, record   ff92711   sign-off     +48.0   0      +4.3   -         0    13,584 um2
 r23   release 1.4, make signoff          f7782a1   sign-off     +48.0   0      +4.3   -         0    13,584 um2
+r24   1.4 whole synthesis, make signoff  190dd57   sign-off     +48.0   0      +4.3   -         0    13,584 um2
 ====  =================================  ========  ===========  ======  =====  =====  ========  ===  ===========
 
 r11 is the last whole run with SIGNOFF PASS (every check, the static drop at
@@ -103,3 +104,9 @@ r23 is the release run of 1.4: a ``make signoff`` from a clean checkout of
 sums, signed off 1.4 with the release bars and 1.0 again, each with every
 own check, and ended with exit 0 after 177 minutes at a peak of 29.0 GB.
 Its row gives 1.4; 1.0 reads as in r13.
+
+r24 looks at why sign-off's equivalence check cannot decide the whole 1.4
+synthesis against the 1.4 layout, proves the layout equal to that
+synthesis with the project's own checker, keeps the sign-off check on it
+open as a tool item, and ends with one ``make signoff`` from a clean
+checkout of ``190dd57``. Its row gives 1.4, the same as r22.
