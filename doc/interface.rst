@@ -226,20 +226,19 @@ Data formats
 flag and the rest is the descriptor as received.
 
 ``pkt_in_tuser`` carries the flow in bits 8:0 and the port in bits 10:9 on
-every beat, and bit 11 is high on the first beat of a frame. The flow table
-entry is chosen by the flow of the first beat, and ``pkt_out_tdest`` is the
-port of the first beat on every beat of the frame, whatever port the later
-beats carry. Releases 1.0 to 1.3 give each beat its own port instead, so a
-frame whose later beats carry another port leaves over two ports (R66).
+every beat. Bit 11 must be high on the first beat of a frame and low on every
+other beat. The flow table entry is chosen by the flow of the first beat, and
+``pkt_out_tdest`` is the port of the first beat on every beat of the frame,
+whatever port the later beats carry. Releases 1.0 to 1.3 give each beat its
+own port instead, so a frame whose later beats carry another port leaves over
+two ports (R66).
 
 Byte ``i`` of a beat is ``tdata[8i+7:8i]``, and byte 0 is the first byte on
 the wire (the first byte of the destination MAC). ``tkeep`` is contiguous
 from bit 0 and only a last beat may be partial. A frame is 64 bytes or longer
 and ends with its old FCS. Shorter frames are outside this specification.
-``tuser[11]`` on any beat but the first of a frame is ignored, because
-``tlast`` delimits frames. A frame leaves with the same number of beats, the
-same ``tkeep`` and ``tlast``, its edits and a new FCS, in the order in which
-it arrived.
+A frame leaves with the same number of beats, the same ``tkeep`` and
+``tlast``, its edits and a new FCS, in the order in which it arrived.
 
 A flow table entry holds the new IPv4 source (``FLOW_DATA0``), the new IPv4
 destination (``FLOW_DATA1``), the sequence offset (``FLOW_DATA2``) and the
@@ -258,13 +257,15 @@ Fetch requests follow the calendar rules of the Tahoua-RPE specification,
 section Calendar. In particular two descriptors with equal departure are
 fetched in arrival order, a descriptor is never fetched before its bucket is
 due, and a late descriptor (departure earlier than ``now`` at the scaler's
-bucket stage) is counted and placed in its own bucket, or in the drain
-pointer's bucket when its own is behind the pointer. An insert carries on to
-one of the next four buckets when its base bucket is full, or closed to it,
-and when its base is the drain pointer's bucket in the cycle that ends that
-bucket or while the pointer lags (Tahoua-RPE specification, section
-Calendar, Inserts, carry and redirect). Frames are edited
-as given in the edit decision of the same specification, section Rewriter.
+bucket stage, that is, ``now`` in the fifth cycle after the cycle of its
+handshake when the scaler does not stall) is counted and placed in its own
+bucket, or in the drain pointer's bucket when its own is behind the pointer.
+An insert carries on to one of the next four buckets when its base bucket is
+full, or closed to it, and when its base is the drain pointer's bucket in the
+cycle that ends that bucket or while the pointer lags (Tahoua-RPE
+specification, section Calendar, Inserts, carry and redirect). Frames are
+edited as given in the edit decision of the same specification, section
+Rewriter.
 
 .. list-table::
    :header-rows: 1
@@ -277,14 +278,15 @@ as given in the edit decision of the same specification, section Rewriter.
    * - ``pkt_in`` beat accepted to the same beat on ``pkt_out``
      - 12 cycles at most
    * - Descriptors accepted and fetch requests sent
-     - 4 of each every 5 cycles, sustained
+     - 4 of each every 5 cycles, sustained while no bucket receives more
+       than four descriptors (for departures at that rate, bucket widths of
+       up to four ticks)
    * - Beats
      - 1 a cycle, sustained
 
 Without contention means that since the calendar was last empty
 ``fetch_ready`` has stayed high and no more slots have come due than the
-fetch port sends, one a cycle. For the beat figure it means that
-``pkt_out_tready`` has stayed high. A spell of ``fetch_ready`` low, or a burst
+fetch port sends, one a cycle. A spell of ``fetch_ready`` low, or a burst
 of buckets that hold more slots than that, can leave the drain pointer some
 buckets behind ``now`` at a width of one tick. In release 1.0 the first
 bound then grows by that lag until the calendar empties and the pointer
@@ -297,6 +299,12 @@ the slots claimed before have left the fetch queue. Descriptors bound for a
 bucket that the pointer passes this way are placed like those that the
 pointer overtakes on their way in, in the drain pointer's bucket or carried
 past it. They are not flagged late.
+
+For the beat figure, without contention means that ``pkt_out_tready`` has
+stayed high since the rewriter last held no beat. A beat that is not the
+last of its frame is counted from the later of its own acceptance and that
+of the next beat of its frame, because the rewriter holds it until that beat
+has arrived.
 
 Registers
 =========
@@ -426,13 +434,14 @@ Counters are 32 bits wide and wrap. Reads of RW registers return the staged
 value, which is not always the value the core uses (see Resets below).
 
 Write address and write data may arrive in either order. One write and one
-read can be in flight at a time. ``cfg_wstrb`` selects the bytes written in
-RW registers. A commit register commits on any write with ``cfg_wstrb[0]``
-and ``cfg_wdata[0]`` set, and its write response is sent only once the core
-has copied the staged values. A write to an RO register is ignored and a read
-of a WO register returns 0, both with OKAY (``2'b00``). An address outside the
-map, or one that is not a multiple of 4, returns SLVERR (``2'b10``), with
-read data 0, and a write there is ignored.
+read can be in flight at a time, and a further request waits for its ready
+until the response before it has been taken. ``cfg_wstrb`` selects the bytes
+written in RW registers. A commit register commits on any write with
+``cfg_wstrb[0]`` and ``cfg_wdata[0]`` set, and its write response is sent
+only once the core has copied the staged values. A write to an RO register is
+ignored and a read of a WO register returns 0, both with OKAY (``2'b00``). An
+address outside the map, or one that is not a multiple of 4, returns SLVERR
+(``2'b10``), with read data 0, and a write there is ignored.
 
 When requests meet
 ==================
@@ -513,9 +522,11 @@ transfer offered in the first cycle after a reset ends waits for its ready.
        ``pkt_out_tvalid`` are low. Frames and descriptors in flight are
        dropped. The registers answer, ``STATUS[0]`` is high and commits wait.
      - ``now`` starts at 0, counters at 0. The core's origins, scales, bases
-       and width are 0 until the next ``CONFIG_COMMIT``. Beats are dropped
-       and counted in ``COUNT_DROP`` until one with ``pkt_in_tuser[11]``
-       high. A flow table write that was still pending is lost.
+       and width are 0 until the next ``CONFIG_COMMIT`` copied after the
+       reset ends, even if the response of an earlier one arrives during the
+       reset. Beats are dropped and counted in ``COUNT_DROP`` until one with
+       ``pkt_in_tuser[11]`` high. A flow table write that was still pending
+       is lost.
      - Staged registers, flow table contents, ``clk_ctrl`` phase
    * - ``ctrl_rst_n`` alone
      - Every ``cfg`` ready and valid output is low. A transfer in progress

@@ -91,9 +91,10 @@ horizon         Hold while the base bucket is too far ahead, then offer the inse
 A negative difference marks the descriptor late and gives it bucket 0, which
 is always behind the drain pointer, so the calendar places it at the drain
 pointer. Otherwise the descriptor is late when its departure is earlier than
-``now`` at the bucket stage. For example a timestamp of ``origin - 1`` is
-simply late. Taken as unsigned it would have been about 1.1e12 ns ahead and
-would have held intake for minutes (R14).
+``now`` at the bucket stage, that is, ``now`` in the fifth cycle after the
+cycle of its handshake when the scaler does not stall. For example a
+timestamp of ``origin - 1`` is simply late. Taken as unsigned it would have
+been about 1.1e12 ns ahead and would have held intake for minutes (R14).
 
 The horizon rule holds a descriptor before the calendar while its base
 bucket, ``max(bucket, drain)``, is 508 or more buckets ahead of the drain
@@ -329,12 +330,13 @@ halves read in the same cycle. The read data is captured in the cycle after
 the read by an ungated register, because the macro's output is valid for
 that one cycle only (R4).
 
-The head holds the first ``REWRITE_BYTES / 64`` beats of a frame, the rewrite
-window (two beats at the planned 128 bytes). A beat that is not the last of
-its frame leaves the head only once the next beat has arrived, and that
-beat's ``tlast`` and ``tkeep`` travel with it. The FCS and the length checks
-below then do not depend on a beat that has not arrived yet, however late it
-comes (R18).
+The head holds each beat only until the next beat of its frame has arrived,
+and a last beat not at all. That is all that the edit needs. Every edited
+field lies within the first 100 bytes of a frame, so within its first two
+beats, and the second beat is still in the head while the first is edited.
+The next beat's ``tlast`` and ``tkeep`` travel with the held beat, and the
+FCS and the length checks below then do not depend on a beat that has not
+arrived yet, however late it comes (R18).
 
 The later stages carry valid bits and advance, with bubbles, whenever the
 output can take a beat. A frame that waits for its next beat therefore does
@@ -348,7 +350,7 @@ Cycle  Stage            Work
 =====  ===============  ==================================================
 1      input register   Beat and ``tuser`` registered, skid buffer
 2      context read     Flow table SRAM pair read on a first beat
-3      window hold      Read data captured, window beats held, one-beat lookahead
+3      window hold      Read data captured, each beat held until the next beat of its frame arrives
 4      parse            Header offsets and the edit decision
 5      edit             Addresses, sequence and acknowledgment numbers replaced
 6      checksum fold    Incremental IPv4 and TCP checksums
@@ -358,8 +360,9 @@ Cycle  Stage            Work
 11     output register  ``pkt_out_*`` from flops, one-beat skid
 =====  ===============  ==================================================
 
-Beat in to beat out thus takes 11 cycles without contention, against a bound
-of 12. The pipeline takes one beat a cycle.
+A last beat, or one whose next beat follows at once, thus takes 11 cycles
+from beat in to beat out without contention, against a bound of 12. The
+pipeline takes one beat a cycle.
 
 Parse and edit
 --------------
@@ -407,10 +410,10 @@ Checksums and FCS
 -----------------
 
 Both checksums are updated incrementally as in RFC 1624, section 3
-(equation 3), over each 16-bit word that changed. For the IPv4 header
-checksum these are the two addresses. For the TCP checksum they are the
-addresses, through the pseudo-header, and the sequence and acknowledgment
-numbers.
+(equation 3), over each 16-bit word of the fields that are replaced, whether
+or not its value changes. For the IPv4 header checksum these are the two
+addresses. For the TCP checksum they are the addresses, through the
+pseudo-header, and the sequence and acknowledgment numbers.
 
 The FCS is CRC-32 as in IEEE 802.3 over bytes 0 to ``L - 5`` of the edited
 frame, written over bytes ``L - 4`` to ``L - 1`` with the low byte first.
