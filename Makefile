@@ -311,6 +311,35 @@ released-compare:
 released-compare-bad:
 	tests/cases/released_compare/run_cases.sh $(RELEASED_SUMS) $(BUILD) $(BUILD)/released_compare
 
+# Power window of the releases whose benches print none (1.3 and 1.4)
+# Power and the static drop are judged over the 1,000 cycles in which the
+# workload run measures its sustained rates. Each of these releases' benches is
+# run again with two lines that print the window, as the 1.5 bench prints it,
+# and the [power] window of its configuration must be the one printed.
+POWER_WINDOW_DIR := $(BUILD)/power_window
+POWER_WINDOW_CASES := 1.3,$(LP_SRC),$(LP_SIGNOFF_CONFIG) 1.4,$(E14_SRC),$(E14_SIGNOFF_CONFIG)
+
+.PHONY: power-windows power-windows-bad
+power-windows: $(LP_DESIGN) $(E14_DESIGN)
+	failed=0; \
+	for case in $(POWER_WINDOW_CASES); do \
+	  IFS=, read -r release source config <<< "$$case"; \
+	  dir=$(POWER_WINDOW_DIR)/$$release; mkdir -p $$dir; \
+	  python3 scripts/power_window.py insert $$source/tb/tahoua_rpe_tb.sv $$dir/tahoua_rpe_tb.sv || { failed=1; continue; }; \
+	  $(MAKE) --no-print-directory SIM_DIR=$$dir/sim RTL_FILES="$(addprefix $$source/,$(RTL_FILES))" \
+	    BENCH_FILES="$$source/model/rpe_model_pkg.sv $$dir/tahoua_rpe_tb.sv" BENCH_PERIOD=$(LP_PERIOD) \
+	    BENCH_TESTS=+test=workload sim > $$dir/sim.log 2>&1 || { tail -n 5 $$dir/sim.log; failed=1; continue; }; \
+	  python3 scripts/power_window.py compare $$dir/sim/test=workload.log $$config || failed=1; \
+	done; \
+	[ $$failed = 0 ]
+
+# A configuration whose window is a cycle off must be refused.
+power-windows-bad: power-windows
+	mkdir -p $(POWER_WINDOW_DIR)/bad
+	awk '/^from_ns = [0-9]+$$/ {$$3 = $$3 + 1} {print}' $(LP_SIGNOFF_CONFIG) > $(POWER_WINDOW_DIR)/bad/config.toml
+	! cmp -s $(LP_SIGNOFF_CONFIG) $(POWER_WINDOW_DIR)/bad/config.toml
+	! python3 scripts/power_window.py compare $(POWER_WINDOW_DIR)/1.3/sim/test=workload.log $(POWER_WINDOW_DIR)/bad/config.toml
+
 # Under make -n the steps are listed but not measured, so that the records of
 # the last run stay as they are.
 DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))

@@ -102,7 +102,13 @@ modes = ["func"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 
+# Power and the static drop are judged over the 1,000 cycles in which the
+# workload run measures its sustained rates (cycles 1,827 to 2,827). The bench
+# prints no times, so the window is the one that it prints with the two lines
+# of the 1.5 bench added (make power-windows, which holds these to it).
 # Supply bumps of the chip above the block, on the M9 mesh at a 48.6 um pitch
 [power]
+from_ns = 1828
+to_ns = 2828
 sources.VDD = [["M9", 22.36, 38.56], ["M9", 70.96, 38.56], ["M9", 119.56, 38.56], ["M9", 168.16, 38.56], ["M9", 216.76, 38.56], ["M9", 22.36, 87.16], ["M9", 70.96, 87.16], ["M9", 119.56, 87.16], ["M9", 168.16, 87.16], ["M9", 216.76, 87.16], ["M9", 22.36, 135.76], ["M9", 70.96, 135.76], ["M9", 119.56, 135.76], ["M9", 168.16, 135.76], ["M9", 216.76, 135.76]]
 sources.VSS = [["M9", 24.96, 41.16], ["M9", 73.56, 41.16], ["M9", 122.16, 41.16], ["M9", 170.76, 41.16], ["M9", 219.36, 41.16], ["M9", 24.96, 89.76], ["M9", 73.56, 89.76], ["M9", 122.16, 89.76], ["M9", 170.76, 89.76], ["M9", 219.36, 89.76], ["M9", 24.96, 138.36], ["M9", 73.56, 138.36], ["M9", 122.16, 138.36], ["M9", 170.76, 138.36], ["M9", 219.36, 138.36]]
