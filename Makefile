@@ -42,6 +42,7 @@ include lp/activity.mk
 include tools/lp_proof.mk
 include eco14/eco14.mk
 include tools/eco14_proof.mk
+include rel15/rel15.mk
 
 # A stage runs again only when the content of its inputs changes. Its stamp holds
 # a hash of them and is rewritten only when that hash differs, so make sees an
