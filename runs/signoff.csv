@@ -53,7 +53,7 @@ tahoua_rpe-1ghz-lp,exceptions,7
 tahoua_rpe-1ghz-lp,hold_slack_ns,0.004329
 tahoua_rpe-1ghz-lp,max_delays_ns,2.25
 tahoua_rpe-1ghz-lp,period_ns,1
-tahoua_rpe-1ghz-lp,power_mw,62.3913
+tahoua_rpe-1ghz-lp,power_mw,79.1089
 tahoua_rpe-1ghz-lp,setup_slack_ns,0.048015
 tahoua_rpe-1ghz-lp,synth_cells,73717
 tahoua_rpe-1ghz-lp,timed_endpoints,94669
@@ -93,7 +93,7 @@ tahoua_rpe-eco14,exceptions,7
 tahoua_rpe-eco14,hold_slack_ns,0.004329
 tahoua_rpe-eco14,max_delays_ns,2.25
 tahoua_rpe-eco14,period_ns,1
-tahoua_rpe-eco14,power_mw,62.3927
+tahoua_rpe-eco14,power_mw,79.1113
 tahoua_rpe-eco14,setup_slack_ns,0.048028
 tahoua_rpe-eco14,synth_cells,73747
 tahoua_rpe-eco14,timed_endpoints,94669
