@@ -1,42 +1,65 @@
-# ECO stage: timing repair on the routed layout with sign-off parasitics
+# ECO stage: hold padding on the routed layout, timed at the fast corner alone
+#
+# The route stage times both corners in one session, on estimated wires, and
+# read some input ends at FF up to 15 ps better than sign-off (release 1.5,
+# run r26). This stage times the fast corner alone on the extracted routed
+# wires, as sign-off does, in both modes, and pads the ends that miss the
+# route stage's hold margin.
 
 source [file join [file dirname [info script]] config.tcl]
 file mkdir $build_dir/eco
 set_thread_count $thread_count
 
-# Parasitics come from a sign-off run (one SPEF a corner), or are extracted here.
+# The routed layout's parasitics at the fast corner come from
+# flow/eco_parasitics.tcl or a sign-off run (FF.spef in ECO_SPEF_DIR).
 set spef_dir [setting_from_env ECO_SPEF_DIR ""]
-
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
+if {$spef_dir eq ""} {
+  error "eco: ECO_SPEF_DIR names no parasitics of the routed layout"
 }
+
+define_corners fast
 foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
 read_db $build_dir/route/$design_top.odb
 set ::clock_tree_built 1
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read, so the parasitics come first,
+# as in sign-off. Read before them, the pick came out 15 ps later at FF.
+read_spef $spef_dir/FF.spef
+set_mode func
 read_sdc $sdc_file
+read_sdc -mode shift $shift_sdc_file
+define_scene shift_fast -mode shift -liberty $fast_libs
 source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 set block [ord::get_db_block]
 
-proc read_parasitics {} {
-  if {$::spef_dir ne ""} {
-    read_spef -corner slow $::spef_dir/SS.spef
-    read_spef -corner fast $::spef_dir/FF.spef
-  } else {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  }
+# After the change the database is written first, since extraction drops the
+# router's patches.
+proc extract_changed {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build_dir/eco/$::design_top.FF.spef
+  read_spef $::build_dir/eco/$::design_top.FF.spef
 }
 
-read_parasitics
-puts "timing, routed"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+proc report_hold {label} {
+  puts "timing, $label"
+  foreach mode {func shift} {
+    set_mode $mode
+    puts "hold, $mode mode"
+    report_worst_slack -min -digits 3
+    report_checks -path_delay min -format end -group_path_count 8
+  }
+  set_mode func
+}
+
+read_spef $spef_dir/FF.spef
+report_hold routed
 
 # Cells that stand keep their places, so only new and resized cells move.
 set standing [dict create]
@@ -48,9 +71,12 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only
+foreach mode {func shift} {
+  set_mode $mode
+  repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only
+}
+set_mode func
 set_dont_use $hold_delay_cells
 set locked {}
 dict for {name master} $standing {
@@ -77,8 +103,5 @@ check_placement -verbose
 write_db $build_dir/eco/$design_top.odb
 write_def $build_dir/eco/$design_top.def
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-puts "timing, after the change"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+extract_changed
+report_hold "after the change"

@@ -105,11 +105,25 @@ r15-cases-on-1.4: $(R15_BASE_DESIGN)
 	done; \
 	[ $$failed = 0 ]
 
-# The whole flow of 1.5 in its own folder, by the rules of 1.3
+# The whole flow of 1.5 in its own folder, by the rules of 1.3, with the ECO
+# stage after routing: the routed layout's parasitics at the fast corner are
+# extracted in a session of their own, and the ECO pads the hold ends that miss
+# at that corner alone (flow/eco.tcl).
+R15_ECO_SPEF_DIR := $(R15_DIR)/eco/parasitics
 R15_MAKE = $(MAKE) --no-print-directory BUILD=$(R15_DIR) SYNTH_FOR_SPEED=$(LP_SYNTH_FOR_SPEED) \
   RTL_FILES="$(R15_RTL)" BENCH_FILES="$(R15_BENCH)" \
   FUNC_SDC=$(LP_SDC) FLOW_SETTINGS="$(GRADE_SETTINGS) $(LP_SETTINGS) $(R15_SETTINGS)" \
-  BUILD_DIR=$(abspath $(R15_DIR)) SDC_FILE=$(abspath $(LP_SDC)) SETTINGS_FILE=$(abspath $(R15_SETTINGS))
+  BUILD_DIR=$(abspath $(R15_DIR)) SDC_FILE=$(abspath $(LP_SDC)) SETTINGS_FILE=$(abspath $(R15_SETTINGS)) \
+  FINAL_FROM=eco ECO_SPEF_DIR=$(abspath $(R15_ECO_SPEF_DIR))
+R15_PARASITICS_INPUTS := $(R15_DIR)/route/$(TOP).odb flow/config.tcl $(GRADE_SETTINGS) $(LP_SETTINGS) $(R15_SETTINGS) \
+  flow/eco_parasitics.tcl
+
+$(R15_ECO_SPEF_DIR)/inputs.sha: $(R15_PARASITICS_INPUTS) FORCE
+	$(call stamp,1.5 eco parasitics,$(R15_PARASITICS_INPUTS))
+
+$(R15_ECO_SPEF_DIR)/FF.spef: $(R15_ECO_SPEF_DIR)/inputs.sha
+	BUILD_DIR=$(abspath $(R15_DIR)) SETTINGS_FILE=$(abspath $(R15_SETTINGS)) ECO_PARASITICS=$(abspath $@) \
+	  $(call layout,flow/eco_parasitics.tcl,$(@D)/parasitics.log) > /dev/null || { tail -n 20 $(@D)/parasitics.log; exit 1; }
 
 .PHONY: r15-synth r15-floorplan r15-place r15-cts r15-route r15-final r15-views r15-views-cases
 r15-synth: $(R15_DESIGN)
@@ -130,7 +144,10 @@ r15-route: $(R15_DESIGN)
 	$(R15_MAKE) $(R15_DIR)/route/$(TOP).odb
 
 r15-final: $(R15_DESIGN)
+	$(R15_MAKE) $(R15_DIR)/route/$(TOP).odb
+	$(MAKE) --no-print-directory $(R15_ECO_SPEF_DIR)/FF.spef
 	$(R15_MAKE) final
+	grep -E '^(hold|worst slack|tns)|VIOLATED' $(R15_DIR)/eco/eco.log | tail -n 12
 
 r15-views: $(R15_DESIGN)
 	$(R15_MAKE) views
