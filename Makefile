@@ -32,16 +32,21 @@ FUNC_SDC ?= constraints/func.sdc
 .PHONY: all setup synth sim ci signoff clean FORCE
 all: synth final views
 
+# The patches of the 1.1 and 1.4 sources, on which the later releases build.
+# The ECOs that laid 1.1 and 1.4 onto earlier layouts (eco/eco.mk,
+# eco14/eco14.mk and their scripts) are no longer part of the build; they run
+# at commit 190dd57 (README, section Releases built by earlier commits).
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+E14_RTL_PATCH := eco14/rtl.patch
+E14_BENCH_PATCH := eco14/bench.patch
+
 include flow/stages.mk
 include tools/tools.mk
 include tools/checks.mk
-include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk
 include lp/activity.mk
 include tools/lp_proof.mk
-include eco14/eco14.mk
-include tools/eco14_proof.mk
 include rel15/rel15.mk
 
 # A stage runs again only when the content of its inputs changes. Its stamp holds
@@ -189,13 +194,13 @@ check-placed: $(place_db)
 	done
 
 # continuous integration
-# The function checks of 1.0, of the 1.1 sources, of the 1 GHz grade's sources, of 1.3's and of 1.4's
+# The function checks of 1.0, of the 1 GHz grade's sources, of 1.3's and of 1.5's
 # run beside the flow to placement. Once placement fails, the
 # steps that read it are counted as failed without running.
 CI_DIR := $(BUILD)/ci
 CI_STEPS := place check-placed equivalence early check-floorplan check-cells
-CI_ALONE := check-memories sim-four-state eco-sim eco-sim-four-state lp-sim lp-sim-four-state register-activity-cases \
-  e14-sim e14-sim-four-state e14-cases-on-1.3
+CI_ALONE := check-memories sim-four-state lp-sim lp-sim-four-state register-activity-cases \
+  r15-sim r15-sim-four-state r15-cases-on-1.4 power-windows power-windows-bad
 
 .PHONY: function early
 function:
@@ -204,7 +209,7 @@ function:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/signoff-early
 
-ci: $(ECO_DESIGN) $(GRADE_DESIGN) $(LP_DESIGN) $(E14_DESIGN) $(E14_BASE_DESIGN)
+ci: $(GRADE_DESIGN) $(LP_DESIGN) $(R15_DESIGN) $(R15_BASE_DESIGN)
 	mkdir -p $(CI_DIR)
 	passed=0; failed=0; \
 	report() { \
@@ -212,10 +217,9 @@ ci: $(ECO_DESIGN) $(GRADE_DESIGN) $(LP_DESIGN) $(E14_DESIGN) $(E14_BASE_DESIGN)
 	  else failed=$$((failed + 1)); echo "FAIL $$1"; tail -n 30 $(CI_DIR)/$$1.log; fi; \
 	}; \
 	( $(MAKE) --no-print-directory function > $(CI_DIR)/function.log 2>&1 ) & function_job=$$!; \
-	( $(MAKE) --no-print-directory eco-function > $(CI_DIR)/eco-function.log 2>&1 ) & eco_function_job=$$!; \
 	( $(MAKE) --no-print-directory grade-function > $(CI_DIR)/grade-function.log 2>&1 ) & grade_function_job=$$!; \
 	( $(MAKE) --no-print-directory lp-function > $(CI_DIR)/lp-function.log 2>&1 ) & lp_function_job=$$!; \
-	( $(MAKE) --no-print-directory e14-function > $(CI_DIR)/e14-function.log 2>&1 ) & e14_function_job=$$!; \
+	( $(MAKE) --no-print-directory r15-function > $(CI_DIR)/r15-function.log 2>&1 ) & r15_function_job=$$!; \
 	placed=1; \
 	for step in $(CI_STEPS); do \
 	  if [ $$placed = 0 ]; then echo "not run, placement failed" > $(CI_DIR)/$$step.log; report $$step 1; continue; fi; \
@@ -229,20 +233,18 @@ ci: $(ECO_DESIGN) $(GRADE_DESIGN) $(LP_DESIGN) $(E14_DESIGN) $(E14_BASE_DESIGN)
 	done; \
 	status=0; wait $$function_job || status=$$?; \
 	report function $$status; \
-	status=0; wait $$eco_function_job || status=$$?; \
-	report eco-function $$status; \
 	status=0; wait $$grade_function_job || status=$$?; \
 	report grade-function $$status; \
 	status=0; wait $$lp_function_job || status=$$?; \
 	report lp-function $$status; \
-	status=0; wait $$e14_function_job || status=$$?; \
-	report e14-function $$status; \
+	status=0; wait $$r15_function_job || status=$$?; \
+	report r15-function $$status; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
 
 # sign-off: every level from a clean checkout to GDS, then the command and our own checks
-# Every release is built, and the final DEF and synthesized netlist of each
-# signed-off release are compared byte for byte with the sums in
+# Every release that the build lays out (1.0, 1.2, 1.3 and 1.5) is built, and
+# the final DEF and synthesized netlist of each signed-off one are compared byte for byte with the sums in
 # signoff/released.md5. Then the newest release and 1.0 are judged, the newest
 # first so that its verdict comes earliest, and signoff-all judges every
 # release instead. Only one sign-off runs at a time, since a sign-off of this
@@ -252,14 +254,13 @@ ci: $(ECO_DESIGN) $(GRADE_DESIGN) $(LP_DESIGN) $(E14_DESIGN) $(E14_BASE_DESIGN)
 # builds, the comparison, each sign-off and the whole run are in
 # build/signoff-STEP.mem.
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_JOBS ?= 6
-NEWEST_RELEASE := 1.4
+NEWEST_RELEASE := 1.5
 SIGNOFF_RELEASES := $(NEWEST_RELEASE) 1.0
-RELEASES := 1.4 1.3 1.2 1.0 1.1
-RELEASE_BUILDS := all eco eco-views grade-final grade-views lp-final lp-views e14-synth e14-final e14-views
+RELEASES := 1.5 1.3 1.2 1.0
+RELEASE_BUILDS := all grade-final grade-views lp-final lp-views r15-synth r15-final r15-views
 
 # $(call judge,RELEASE,CONFIG AND FLAGS,OWN CHECKS,CLOCK TREE CHECK)
 # The clock tree check reads the parasitics that the sign-off writes, so it runs
@@ -275,12 +276,9 @@ define judge
 	[ $$failed = 0 ]
 endef
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 own-checks
+.PHONY: signoff-1.0 signoff-1.2 signoff-1.3 signoff-1.5 own-checks
 signoff-1.0: all
 	$(call judge,1.0,$(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS),own-checks,check-clock-tree)
-
-signoff-1.1: eco eco-views
-	$(call judge,1.1,$(ECO_SIGNOFF_CONFIG) --release $(ECO_SIGNOFF_FLAGS),eco-checks,eco-clock-tree)
 
 signoff-1.2: grade-final grade-views
 	$(call judge,1.2,$(GRADE_SIGNOFF_CONFIG) --release $(GRADE_SIGNOFF_FLAGS),grade-checks,grade-clock-tree)
@@ -288,8 +286,8 @@ signoff-1.2: grade-final grade-views
 signoff-1.3: lp-final lp-views
 	$(call judge,1.3,$(LP_SIGNOFF_CONFIG) --release $(LP_SIGNOFF_FLAGS),lp-checks,lp-clock-tree)
 
-signoff-1.4: e14-synth e14-final e14-views
-	$(call judge,1.4,$(E14_SIGNOFF_CONFIG) --release $(E14_SIGNOFF_FLAGS),e14-checks,e14-clock-tree)
+signoff-1.5: r15-synth r15-final r15-views
+	$(call judge,1.5,$(R15_SIGNOFF_CONFIG) --release $(R15_SIGNOFF_FLAGS),r15-checks,r15-clock-tree)
 
 # Own checks of 1.0 but the clock tree's (check-clock-tree), which reads the
 # parasitics of its sign-off
@@ -318,10 +316,10 @@ released-compare-bad:
 # run again with two lines that print the window, as the 1.5 bench prints it,
 # and the [power] window of its configuration must be the one printed.
 POWER_WINDOW_DIR := $(BUILD)/power_window
-POWER_WINDOW_CASES := 1.3,$(LP_SRC),$(LP_SIGNOFF_CONFIG) 1.4,$(E14_SRC),$(E14_SIGNOFF_CONFIG)
+POWER_WINDOW_CASES := 1.3,$(LP_SRC),$(LP_SIGNOFF_CONFIG) 1.4,$(R15_BASE_SRC),signoff/$(TOP)_eco14.toml
 
 .PHONY: power-windows power-windows-bad
-power-windows: $(LP_DESIGN) $(E14_DESIGN)
+power-windows: $(LP_DESIGN) $(R15_BASE_DESIGN)
 	failed=0; \
 	for case in $(POWER_WINDOW_CASES); do \
 	  IFS=, read -r release source config <<< "$$case"; \
