@@ -2,7 +2,8 @@
 """Window of the workload run's sustained rates, for the power check.
 
 insert: copy a bench and make its workload run print the start and end of the
-window over which it measures its rates, as the 1.5 bench does.
+window over which it measures its rates, as the 1.5 bench does; a bench that
+prints them already is copied as it is.
 compare: read those figures from a run's log and hold the [power] window of a
 sign-off configuration to them.
 """
@@ -23,6 +24,10 @@ PRINTED = """      window_start = cycle;
 
 def insert(bench, out):
     text = open(bench).read()
+    if text.count(PRINTED) == 1:
+        with open(out, "w") as handle:
+            handle.write(text)
+        return
     if text.count(WINDOW) != 1:
         sys.exit(f"{bench}: the rate window of the workload run is not found once")
     with open(out, "w") as handle:
