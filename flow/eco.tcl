@@ -61,15 +61,23 @@ proc report_hold {label} {
 read_spef $spef_dir/FF.spef
 report_hold routed
 
-# Cells that stand keep their places, so only new and resized cells move.
+# Cells that stand keep their places, so only new cells move. They keep their
+# masters too: at the fast corner alone the repair swapped port buffers for
+# delay cells, whose slew on a long net broke the limit at SS (run r26), so
+# here it may only add delay cells.
+remove_fillers
 set standing [dict create]
+set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     dict set standing [$inst getName] [[$inst getMaster] getName]
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
   }
 }
 
-remove_fillers
 global_route -start_incremental
 unset_dont_use $hold_delay_cells
 foreach mode {func shift} {
@@ -78,6 +86,9 @@ foreach mode {func shift} {
 }
 set_mode func
 set_dont_use $hold_delay_cells
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 set locked {}
 dict for {name master} $standing {
   set inst [$block findInst $name]
