@@ -42,6 +42,9 @@ every RTL file of 1.3, simulated ``rpe_core_config`` alone and ran the
 rewriter with 1,200 random frames against a model of the specification,
 which gave R65 and R66. Both are defects of the 1.1 function that 1.2 and
 1.3 carry, and 1.4 fixes them on the 1.3 layout by rewiring spare cells.
+R67 and R68 were found after release 1.4, by reading the reset logic of
+every handshake register and the power settings of the sign-off
+configurations against the statement of work. Release 1.5 answers both.
 Every fix below is part of
 the Tahoua-RPE specification, and each finding is covered by a testbench run
 (``+test=NAME``) or a flow run. Later changes to the architecture get the
@@ -623,3 +626,36 @@ same review.
      - bench run ``frames``: frames of 2 to 5 beats whose later beats carry
        every other port, back to back, under back-pressure and with gaps;
        fails on 1.3 and passes on 1.4 in both simulators (run r22)
+   * - R67
+     - Handshake outputs in the first cycle of a reset. ``rst_n`` falls,
+       the synchronizer output falls at edge 2, and ``desc_ready``,
+       ``pkt_in_tready``, ``fetch_valid`` and ``pkt_out_tvalid``, flops
+       reset by it, stay high until edge 3, the edge at which the logic
+       behind them resets. A descriptor or beat offered there is taken and
+       lost without trace, and a first beat lost this way loses its whole
+       frame. The ``cfg`` ready and valid outputs do the same in the
+       ``clk_ctrl`` cycle before the register block resets
+     - serious
+     - The port registers take the reset one cycle before the logic behind
+       them: the core's logic from a third synchronizer flop, the register
+       block's from a ``clk_ctrl`` flop after the stretched reset. The
+       interface specification, section Resets, gives the new cycles
+       (release 1.5)
+     - bench run ``resets``, case ``reset_ports``: traffic on every port
+       with every ready high, each reset alone and both, at both
+       ``clk_ctrl`` phases and three lengths, every reset cycle checked;
+       fails on 1.4 and passes on 1.5 in both simulators (``make
+       r15-cases-on-1.4``)
+   * - R68
+     - Power judged on an idle workload. The sign-off of 1.3 and 1.4 took
+       the power, and the static drop at that power, as the mean over the
+       whole workload run, which drains and then sends twelve probes one
+       at a time after its 1,000-cycle rate window. The goal of 62.5 mW
+       was met there, and the README's four engines in 250 mW rested on it
+     - serious
+     - ``[power]`` of 1.3, 1.4 and 1.5 takes the rate window (1.5's bench
+       prints it, ``make power-windows`` holds the other two to it). A
+       release that misses 62.5 mW or 2% there is listed in
+       ``signoff/pending`` with its figure
+     - the power and drop checks of the sign-off on 1.3 and 1.4 (run r25)
+       and the whole sign-off of 1.5

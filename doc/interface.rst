@@ -505,9 +505,47 @@ Resets
 Each reset input must be low for at least four ``clk`` cycles, and
 ``ctrl_clk_sync`` must have been high in at least one cycle before either
 reset ends. Each reset input passes through a two-flop synchronizer, and the
-control reset is stretched by eight more ``clk`` cycles, so the control
-outputs stay low for about ten ``clk`` cycles after ``ctrl_rst_n`` rises. A
-transfer offered in the first cycle after a reset ends waits for its ready.
+control reset is then stretched by eight ``clk`` cycles. The registers that
+drive the ready and valid outputs take the reset one cycle before the logic
+behind them, one ``clk_ctrl`` cycle for the ``cfg`` outputs, so no port
+takes a transfer at an edge at which the logic behind it resets. A transfer
+at the last edge before that is taken and then dropped with the rest in
+flight.
+
+The table counts ``clk`` edges from edge 1, the first edge that samples the
+reset pin low, or high when the reset ends. ``clk_ctrl`` rises at every
+other ``clk`` edge, so its edges are given as the two that can hold them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Edge
+     - ``rst_n``
+     - ``ctrl_rst_n``
+   * - Ready and valid outputs low
+     - from edge 3
+     - from the ``clk_ctrl`` edge at edge 4 or 5
+   * - Logic resets
+     - at edge 4 and every later edge while the reset holds
+     - at the next ``clk_ctrl`` edge (edge 6 or 7) and every later one
+   * - After the reset ends
+     - The core runs from edge 4. ``now`` is 0 in the cycle that ends at
+       edge 4 and ``n`` in the one that ends at edge ``4 + n``. The
+       outputs can rise at edge 4, so the first transfer is at edge 5.
+     - The stretched reset ends at edge 10. The register block runs from
+       the second ``clk_ctrl`` edge after it (edge 13 or 14), and the
+       outputs can rise at that edge.
+
+A zero-delay simulation sees the control reset one ``clk_ctrl`` edge early
+when ``clk_ctrl`` rises at edge 3 (and at edge 10 when it ends), because
+the path from the stretch register is timed as one ``clk`` cycle. The
+outputs and the register block then move together, so the order above
+holds in both. Releases 1.0 to 1.4 clear the outputs at the same edge at
+which the logic behind them first resets (edge 3 for ``rst_n``), so a
+transfer in the cycle before it is taken and lost without trace (R67), and
+their core runs from edge 3 and their register block from the first
+``clk_ctrl`` edge after edge 10.
 
 .. list-table::
    :header-rows: 1

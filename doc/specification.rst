@@ -929,7 +929,7 @@ Release 1.3, low-power base
 
 The appliance puts four replay engines at 1 GHz in 250 mW, so each engine
 may draw 62.5 mW on the workload, with each SRAM counted at 2.5 mW as for
-the grade. Release 1.3 is the 1 GHz grade of the 1.1 function within that
+the grade. Release 1.3 is the 1 GHz grade of the 1.1 function built to that
 budget, as the same drop-in: the outline, the ports, their pins and pin
 order and the supply bump map of release 1.0, the grade's constraints
 (``constraints/func_1ghz.sdc``, ``constraints/shift.sdc``) and every stated
@@ -943,6 +943,10 @@ unchanged.
 
 Where the power goes
 --------------------
+
+The figures of this section and the next are means over the whole workload
+run, as the sign-offs of 1.2 and 1.3 took them. Over the run's rate window
+the block draws about 17 mW more (section Release 1.5, Power).
 
 The grade draws 68.12 mW on the workload (run r17, and the same layout in
 run r19), which rounds to 68.1. Sign-off computes it at TT from a
@@ -1085,10 +1089,11 @@ the workload, so it saves nothing there and its registers lost their
 enable muxes only. Its clock column rose from 0.31 to 0.80 mW, partly
 because its registers now hang on a tree of their own below the gate.
 
-1.3 draws 62.39 mW (run r20), 0.11 mW under the goal. That margin is thin.
-It holds on a rebuild, because the flow is repeatable to the byte, but any
-later change to the layout can take it. The next cuts, none of them taken,
-are these:
+Over the whole workload run 1.3 draws 62.39 mW (run r20), 0.11 mW under
+the goal, and that is how its sign-off first judged it. Over the run's rate
+window, where the block runs at its sustained rates, it draws 79.11 mW and
+misses the goal by 16.6 mW (run r25, section Release 1.5, Power). The next
+cuts, none of them taken, are these:
 
 * The scaler's stage gate out again, worth up to 0.5 mW of clock network if
   the rise above is the gate's and not the tree's.
@@ -1378,8 +1383,85 @@ where 1.3 had +300.5 ps at that register. Through the AO22s it is +641.9 ps
 Power
 -----
 
-1.4 draws 62.393 mW on the workload against 62.391 mW for 1.3 (runs r22
-and r20), 0.107 mW under the goal of 62.5 mW. The four spares now switch
+Over the whole workload run 1.4 draws 62.393 mW against 62.391 mW for 1.3
+(runs r22 and r20). Over the rate window both draw 79.11 mW and miss the
+goal of 62.5 mW (run r25). The four spares now switch
 and the new wire adds load, which sign-off puts at 0.001 mW of clock network
 and 0.001 mW of logic. The breakdown by unit (``make power-breakdown`` on
 either run) is otherwise that of 1.3.
+
+Release 1.5, port resets
+========================
+
+Release 1.5 is release 1.4's function with the ready and valid outputs held
+low in every cycle in which the logic behind them is in reset (R67). In
+1.0 to 1.4 each of these outputs is a register with a synchronous reset
+from the same signal as the logic behind it, so it is still high in the
+first cycle of a reset, and a transfer at the end of that cycle is taken at
+the very edge at which the logic resets, and lost. 1.5 is laid out anew by
+the rules of 1.3: the same drop-in outline, pins, pin order and bumps, the
+1 GHz limits with the power goal, the spare cells and the stated cycles,
+but for the reset cycles below. Its power and static drop are judged over
+the workload run's rate window (R68).
+
+1.5 builds from the 1.4 sources with an RTL patch of its own
+(``rel15/rtl.patch``) and from the 1.4 bench with two bench patches
+(``rel15/bench.patch``, its new cases, and ``rel15/bench_model.patch``, the
+new reset cycles in its model), in ``build/rel15``.
+
+Port registers
+--------------
+
+The fix gives the registers that drive the ports a reset one cycle ahead of
+the logic behind them:
+
+* Core. ``rpe_clock_reset`` adds a third flop behind the two-flop
+  synchronizer of ``rst_n``. The synchronizer output, ``core_port_rst_n``,
+  resets the four port registers (``u_scaler.desc_ready_q``, the fetch
+  queue's ``out_valid_q``, the rewriter head's ``ready_q`` and the rewriter
+  output's ``out_valid_q``) together with the core reset, so that either
+  clears them. The rest of the core takes ``core_rst_n`` from the third flop.
+* Control. ``rpe_regs`` samples the stretched control reset in a
+  ``clk_ctrl`` flop, ``release_q``. ``aw_ready_q``, ``w_ready_q``,
+  ``b_valid_q``, ``ar_ready_q`` and ``r_valid_q`` clear on either signal,
+  and the rest of the register block, its clock gates' enables included,
+  resets on ``release_q``.
+
+In the control domain both the port registers and ``release_q`` are
+``clk_ctrl`` flops that sample the same signal, so the port registers clear
+one ``clk_ctrl`` edge before the block resets whichever edge first sees the
+stretched reset. That edge differs between the hardware, where the path
+from the stretch register is timed as one ``clk`` cycle, and a zero-delay
+simulation, which sees the new value at the same edge when ``clk_ctrl``
+rises with ``clk``. On release the port registers stay low until the edge
+at which the logic runs again, as before, so a reset ends one cycle later
+at the core ports and one ``clk_ctrl`` cycle later at the ``cfg`` ports. The
+interface specification, section Resets, gives every cycle from the pin.
+Each output still comes straight from a register, and the fix adds two
+flops and the second reset term of nine registers.
+
+A transfer at the last edge before a reset acts is taken by logic that is
+not yet in reset, and the reset then drops it with everything else in
+flight, as it drops the frames and descriptors in flight in every release.
+
+Verification
+------------
+
+The bench case ``reset_ports``, which runs inside the bench run ``resets``,
+keeps traffic on every port with every ready high: descriptors and frames
+offered in every cycle, ``fetch_ready`` and ``pkt_out_tready`` high, and a
+register master with a write and a read open and ``cfg_bready`` and
+``cfg_rready`` high. It enters the core reset, the control reset and both,
+at both ``clk_ctrl`` phases and for 4, 5 and 12 cycles, 18 entries in all,
+and checks in every reset cycle by the bench's model, the first included,
+that no ready or valid output is high and that no transfer is made. It
+fails on the 1.4 sources, where the model holds the 1.4 cycles, in both
+simulators, on every one of the nine outputs, and passes on 1.5 (``make
+r15-cases-on-1.4``, ``make r15-sim r15-sim-four-state``). The hardware's
+later control edge in one phase is not reached by a zero-delay simulation,
+so that phase rests on the argument above.
+
+The regs run also writes registers with the data beat before the address
+and the data bus changed after its handshake, which the mutant check of
+1.5 showed to be untested: the write data gate's enable held at 1 passed
+the bench before.
