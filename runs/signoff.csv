@@ -98,3 +98,21 @@ tahoua_rpe-eco14,setup_slack_ns,0.048028
 tahoua_rpe-eco14,synth_cells,73747
 tahoua_rpe-eco14,timed_endpoints,94669
 tahoua_rpe-eco14,wire_length_um,661984
+tahoua_rpe-rel15,bench_beat_latency_cycles,11
+tahoua_rpe-rel15,bench_beat_per_kcycle,1000
+tahoua_rpe-rel15,bench_cycles,5255
+tahoua_rpe-rel15,bench_due_to_fetch_cycles,5
+tahoua_rpe-rel15,bench_fetch_per_kcycle,800
+tahoua_rpe-rel15,bench_insert_per_kcycle,800
+tahoua_rpe-rel15,bench_lag_due_to_fetch_cycles,5
+tahoua_rpe-rel15,bench_rate_window_end_ns,2830
+tahoua_rpe-rel15,bench_rate_window_start_ns,1830
+tahoua_rpe-rel15,cell_area_um2,13561.3
+tahoua_rpe-rel15,core_area_um2,39410.7
+tahoua_rpe-rel15,die_area_um2,41155.1
+tahoua_rpe-rel15,hold_slack_ns,0.004244
+tahoua_rpe-rel15,period_ns,1
+tahoua_rpe-rel15,power_mw,78.5637
+tahoua_rpe-rel15,setup_slack_ns,0.048775
+tahoua_rpe-rel15,synth_cells,71816
+tahoua_rpe-rel15,wire_length_um,662362
