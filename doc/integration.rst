@@ -537,3 +537,67 @@ flops when 1.3's patterns are reused.
 
 A chip that holds 1.3 can take 1.4 by a metal-only change of its own, since
 the block's base layers and its LEF are those of 1.3.
+
+Release 1.5
+===========
+
+Release 1.5 is the function of 1.4 with every ready and valid output held
+low in each cycle in which the logic behind it is in reset (design review
+R67). It takes the place of 1.3 and 1.4 in the chip: outline, ports, pins,
+pin order, supply feed points and bumps and the budgets are those of 1.0
+and 1.2, and the clocks run at 1 GHz and 500 MHz as in 1.2. It is a new
+build of the 1.4 sources with the fix, so every other view changes. Take
+every view of 1.5 from ``build/rel15/views/`` (``make r15-views``), made and
+read back by the same rules as those of the other releases.
+
+What changes for the chip against 1.4:
+
+- Resets. Each reset now holds the logic one cycle later, counted from the
+  pin, and ends one cycle later: the core's ports come up at edge 4 after
+  ``rst_n`` is first sampled high, in place of edge 3, and the ``cfg``
+  ports one ``clk_ctrl`` cycle later than before. The ports go low as early
+  as before. The interface specification, section Resets, gives every
+  cycle. A chip that counts cycles from a reset to its first transfer must
+  count one more, and one that waits for the readies needs no change.
+- Power. Over the workload run's rate window the block draws 78.56 mW, with
+  each SRAM counted at 2.5 mW (run r27), which misses the 62.5 mW goal.
+  Four engines at that rate need about 314 mW. 1.3 and 1.4 draw 79.11 mW
+  there (run r25). Their figure of 62.39 mW was a mean over the whole
+  workload run, which idles for much of its length.
+- Static drop. The block's M5 straps are 0.216 um wide and its M8 stripes
+  2.0 um, in place of 0.12 and 1.6 um, and it drops 1.90% on VDD and
+  1.92% on VSS over the rate window (run r27). The M8 and M9 pitches,
+  and so the feed points, are unchanged.
+- Scan. The chains are stitched anew: 16 chains with the same ports, but
+  their flops and order differ from 1.4, so patterns must be made again
+  from the 1.5 netlist and chain file (``build/rel15/place/scan_chains.txt``).
+- Spare cells. The block holds 70 clusters of spare cells, as 1.3, placed
+  anew.
+- Insertion delay. The tables below replace those of 1.3 and 1.4.
+
+.. table:: Release 1.5, functional mode, run r27
+
+   ======  ============  ========  =========  ========  =========
+   Corner  Clock         Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
+   ======  ============  ========  =========  ========  =========
+   SS      ``clk``       275.4     287.2      327.4     52.0
+   SS      ``clk_ctrl``  399.5     402.6      404.9     5.4
+   TT      ``clk``       213.1     224.9      256.3     43.1
+   TT      ``clk_ctrl``  293.4     296.3      299.2     5.8
+   FF      ``clk``       180.5     192.2      218.5     37.9
+   FF      ``clk_ctrl``  233.6     238.2      241.8     8.2
+   ======  ============  ========  =========  ========  =========
+
+.. table:: Release 1.5, shift mode, run r27
+
+   ======  ============  ========  =========  ========  =========
+   Corner  Clock         Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
+   ======  ============  ========  =========  ========  =========
+   SS      ``clk``       275.4     287.8      327.4     52.0
+   TT      ``clk``       213.1     225.2      256.3     43.1
+   FF      ``clk``       180.5     192.2      218.5     37.9
+   ======  ============  ========  =========  ========  =========
+
+The ``clk_ctrl`` insertion at SS, 399.5 to 404.9 ps against the limit of
+420 ps, leaves less room than in 1.3 (381 to 386 ps), since the register
+block's tree is built anew.

@@ -1465,3 +1465,44 @@ The regs run also writes registers with the data beat before the address
 and the data bus changed after its handshake, which the mutant check of
 1.5 showed to be untested: the write data gate's enable held at 1 passed
 the bench before.
+
+Layout
+------
+
+1.5 is a new build by the flow and settings of 1.3 (``rel15/settings.tcl``
+over ``lp/settings.tcl``), with two changes. The M5 straps widen from 0.12
+to 0.216 um and the M8 stripes from 1.6 to 2.0 um, at the same pitches,
+because over the rate window the 1.3 mesh drops 2.31% on VDD, and the worst
+path's drop splits about evenly between the M9 stripes, the M8 stripes and
+the M5 and M6 straps (run r25). M9 is as dense as its spacing allows. A
+denser M8, at 8.1 um, covers the places where the M6 straps climb to M9 and
+cuts the lower grid off the mesh (run r26, as r07 found at 5.4 um).
+
+The other change is an ECO stage after routing (``flow/eco.tcl``). The route
+stage times both corners in one session on estimated wires, and the port
+budgets count from the register nearest the mean clock arrival, which the
+constraints pick when they are read. It read some input ends at FF up to
+15 ps better than sign-off, which found four ends missing hold by up to
+5.3 ps. The ECO stage extracts the routed wires at the fast corner in a
+session of their own, reads them before the constraints, as sign-off does,
+and pads every end under the route stage's 10 ps margin in both modes with
+delay cells alone, every standing cell keeping its place and master
+(112 delay cells). An earlier version that could resize cells swapped
+port buffers for delay cells, whose slew on long nets broke the 320 ps limit
+at SS (run r26).
+
+Power
+-----
+
+Over the workload run's rate window, where the block runs at its sustained
+rates, 1.5 draws 78.56 mW against 79.11 mW for 1.3 and 1.4 (runs r27,
+r25), and misses the goal of 62.5 mW by 16.06 mW. The window adds, against
+the whole run's 62.39 mW of 1.3, 5.3 mW of SRAM Liberty power, since the
+calendar SRAMs are written and read at the sustained rate, and about 11 mW
+of register, logic and clock power, most of it in the rewriter's ten data
+stages, which load on every beat there and in 61% of the whole run's
+cycles. The cuts held in reserve under Release 1.3 (about 1 mW) cannot close
+that, and no cut was made in 1.5: reaching 62.5 mW at the sustained rates
+would need about a third of the design's own power, a new plan for the
+rewriter's stages rather than a fix. The static drop over the window is
+1.90% on VDD and 1.92% on VSS with the wider mesh.

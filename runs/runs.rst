@@ -34,6 +34,9 @@ r21   release 1.3, make signoff          656018e   sign-off     +48.0   0      +
 r22   1.4 metal ECO, attempt 2, record   ff92711   sign-off     +48.0   0      +4.3   -         0    13,584 um2
 r23   release 1.4, make signoff          f7782a1   sign-off     +48.0   0      +4.3   -         0    13,584 um2
 r24   1.4 whole synthesis, make signoff  190dd57   sign-off     +48.0   0      +4.3   -         0    13,584 um2
+r25   1.3, 1.4 power over rate window    a349483   power, drop  -       -      -      -         -    -
+r26   1.5 layout, trials, record         fd5d8c6   sign-off     +48.8   0      +4.2   0         0    13,561 um2
+r27   release 1.5, make signoff          12fad6c   sign-off     +48.8   0      +4.2   -         0    13,561 um2
 ====  =================================  ========  ===========  ======  =====  =====  ========  ===  ===========
 
 r11 is the last whole run with SIGNOFF PASS (every check, the static drop at
@@ -110,3 +113,19 @@ synthesis against the 1.4 layout, proves the layout equal to that
 synthesis with the project's own checker, keeps the sign-off check on it
 open as a tool item, and ends with one ``make signoff`` from a clean
 checkout of ``190dd57``. Its row gives 1.4, the same as r22.
+
+r25 judges the power and static drop of 1.3 and 1.4 over the workload
+run's 1,000-cycle rate window instead of the whole run (R68): 79.11 mW
+against the 62.5 mW goal and 2.31% on VDD, both listed as misses.
+
+r26 lays out release 1.5 anew (R67): a hold ECO at the fast corner alone,
+a wider M5 and M8 for the drop over the rate window, and one whole sign-off
+with ``--record`` whose slew failure led to the last change of the ECO. Its
+row gives the final layout's slack from sign-off's timing checks.
+
+r27 is the release run of 1.5: a ``make signoff`` from a clean checkout of
+``11a1e31`` with the record rows of ``12fad6c``. It rebuilt 1.0, 1.2 and 1.3
+byte for byte and 1.5 as in r26, and its sign-off of 1.5 with the release
+bars had passed 24 checks, with its audits of the constraints still
+running, when this was written. Its row gives the slack of r26's timing
+checks on the same layout, which r27's slack check read again.
