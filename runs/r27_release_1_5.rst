@@ -26,8 +26,8 @@ folder, whose builds were up to date. The sign-off of 1.0, the second step
 of ``make signoff``, was not run in r27. 1.0's DEF and netlist are byte for
 byte those of runs r13 to r24, whose sign-offs passed.
 
-The sign-off of 1.5 with ``--release`` (started 14:17, 24 checks reported
-when this record was written, after 1 h 45 min)::
+The sign-off of 1.5 with ``--release`` took 147 minutes at a peak of
+33.2 GB and ended SIGNOFF FAIL, 28 checks passed and two failed::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  bench        15 of 15 items passed
@@ -46,6 +46,15 @@ when this record was written, after 1 h 45 min)::
     PASS  routing      6 of 6 items passed, 1897 s
     PASS  drc          3 of 3 items passed, 2158 s
     PASS  mutants      2 of 2 items passed, 2257 s
+    PASS  exceptions   3 of 3 items passed, 8804 s
+    PASS  constrained  19 of 19 items passed, 8805 s
+    PASS  clocks       13 of 13 items passed, 8805 s
+    PASS  sdc          20 of 20 items passed, 8807 s
+    FAIL  goals        9 of 10 items passed, 0 s
+            fail power_mw: 78.564 (at most 62.5) [open: 78.56 mW over the workload run's rate window, ...]
+    FAIL  record       19 of 20 items passed, 0 s
+            fail listed: 4 figures are not in runs/signoff.csv (--record writes them): excepted_endpoints, exceptions, max_delays_ns, timed_endpoints
+    SIGNOFF FAIL tahoua_rpe-rel15 (not signed off): 28 passed; failed: goals, record; not applicable: antenna, rebuilt, levels, faults
 
 and lock, size, structure, design, placement, grid, parasitics, corners
 and macros passed too. The power, read from the run's own per-instance
@@ -53,9 +62,20 @@ table, is 78.564 mW, and the drop 1.90% on VDD and 1.92% on VSS. The
 mutant check caught 30 of 30 mutants and 20 of 20 in control logic, the
 write data gate's enable among the control draws no longer surviving.
 The audits of the constraints at SS in both modes, which give the clocks,
-sdc, constrained and exceptions checks, write one port at a time and had
-not ended. The goals check will fail on the power, which
-``signoff/pending`` holds open, so the release bars cannot pass.
+sdc, constrained and exceptions checks, took 2 h 20 min, one port at a
+time. The goals check fails on the power alone, which ``signoff/pending``
+holds open, so the release bars cannot pass until the goal is met. The
+record check failed on four figures of those audits that
+``runs/signoff.csv`` lacked, because run r26, whose ``--record`` wrote the
+other rows of 1.5, was stopped before its audits ended. Every recorded
+figure that it compared was within 2%. The four rows were then added from
+this run's report (``excepted_endpoints`` 8, ``exceptions`` 7,
+``max_delays_ns`` 2.25, ``timed_endpoints`` 94,679), so the record check of
+the next sign-off compares them; no sign-off has run with them yet.
+
+The line ``release 1.5: own checks FAIL`` of ``make signoff-1.5`` comes
+from the sign-off's exit status, which the target counts with its own
+checks. The own checks' log holds no failure.
 
 Every own check of 1.5 passed beside it: memories, floorplan, placed
 layout with its 840 spare cells and 140 ties, four-state reset, random

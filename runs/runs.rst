@@ -126,6 +126,6 @@ row gives the final layout's slack from sign-off's timing checks.
 r27 is the release run of 1.5: a ``make signoff`` from a clean checkout of
 ``11a1e31`` with the record rows of ``12fad6c``. It rebuilt 1.0, 1.2 and 1.3
 byte for byte and 1.5 as in r26, and its sign-off of 1.5 with the release
-bars had passed 24 checks, with its audits of the constraints still
-running, when this was written. Its row gives the slack of r26's timing
-checks on the same layout, which r27's slack check read again.
+bars passed 28 checks and failed the power goal, held open in the pending
+list, and the record, which lacked four figures of the constraint audits.
+Its sign-off of 1.0 was not run.

@@ -110,9 +110,13 @@ tahoua_rpe-rel15,bench_rate_window_start_ns,1830
 tahoua_rpe-rel15,cell_area_um2,13561.3
 tahoua_rpe-rel15,core_area_um2,39410.7
 tahoua_rpe-rel15,die_area_um2,41155.1
+tahoua_rpe-rel15,excepted_endpoints,8
+tahoua_rpe-rel15,exceptions,7
 tahoua_rpe-rel15,hold_slack_ns,0.004244
+tahoua_rpe-rel15,max_delays_ns,2.25
 tahoua_rpe-rel15,period_ns,1
 tahoua_rpe-rel15,power_mw,78.5637
 tahoua_rpe-rel15,setup_slack_ns,0.048775
 tahoua_rpe-rel15,synth_cells,71816
+tahoua_rpe-rel15,timed_endpoints,94679
 tahoua_rpe-rel15,wire_length_um,662362
