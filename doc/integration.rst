@@ -19,10 +19,11 @@ nearest pin position to the chip's clock unit at the southwest.
 its phase. The clock unit drives ``ctrl_clk_sync`` high for the ``clk`` cycle
 that starts at each rising edge of the chip's 400 MHz clock, the one that
 runs the AXI4-Lite master. The block samples it at the end of that cycle and
-its ``clk_ctrl`` rises on the next ``clk`` edge, together with the chip's next
-400 MHz edge. The signal must have been high at least once before either
-reset ends. It has the descriptor budget of 500 ps and sits on the west edge
-next to ``clk``.
+loads its divider high, so that its ``clk_ctrl`` rises on the next ``clk``
+edge, together with the chip's next 400 MHz edge, or two edges later if the
+divider was already high. The signal must have been high at least once
+before either reset ends. It has the descriptor budget of 500 ps and sits
+on the west edge next to ``clk``.
 
 Insertion delay
 ---------------

@@ -537,6 +537,10 @@ other ``clk`` edge, so its edges are given as the two that can hold them.
        the second ``clk_ctrl`` edge after it (edge 13 or 14), and the
        outputs can rise at that edge.
 
+In the reset during which ``ctrl_clk_sync`` is first seen high, the
+``ctrl_rst_n`` column can be up to one ``clk_ctrl`` cycle later, because
+the divider's first load can delay a rise by two edges.
+
 A zero-delay simulation sees the control reset one ``clk_ctrl`` edge early
 when ``clk_ctrl`` rises at edge 3 (and at edge 10 when it ends), because
 the path from the stretch register is timed as one ``clk`` cycle. The

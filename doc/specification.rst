@@ -456,12 +456,12 @@ Clocks and resets
 
 The divider flop has no reset and toggles on every ``clk`` edge. The clock
 unit drives ``ctrl_clk_sync``, which is synchronous to ``clk``. A high sample
-of it, through one flop, loads the divider so that ``clk_ctrl`` rises on the
-next ``clk`` edge. The block's 400 MHz clock then keeps the phase of the
-chip's 400 MHz clock that runs the AXI4-Lite master, from any start state,
-four-state simulation included (R7). ``clk_ctrl`` is the output of the clock
-mux, which selects ``clk`` when ``test_mode`` is high and the divider
-otherwise, and the constraints create it there. Paths between ``clk`` and
+of it, through one flop, loads the divider high, so that ``clk_ctrl`` rises
+on the next ``clk`` edge, or two edges later if the divider was already high.
+The block's 400 MHz clock then keeps the phase of the chip's 400 MHz clock
+that runs the AXI4-Lite master, from any start state, four-state simulation
+included (R7). ``clk_ctrl`` is the output of the clock mux, which selects
+``clk`` when ``test_mode`` is high and the divider otherwise, and the constraints create it there. Paths between ``clk`` and
 ``clk_ctrl`` are synchronous and timed in one core cycle, with no exception.
 
 Note that in a zero-delay simulation ``clk_ctrl`` rises a delta cycle after
@@ -1090,8 +1090,8 @@ enable muxes only. Its clock column rose from 0.31 to 0.80 mW, partly
 because its registers now hang on a tree of their own below the gate.
 
 Over the whole workload run 1.3 draws 62.39 mW (run r20), 0.11 mW under
-the goal, and that is how its sign-off first judged it. Over the run's rate
-window, where the block runs at its sustained rates, it draws 79.11 mW and
+the goal. Over the run's rate window, where the block runs at its sustained
+rates and where the goal is judged (R68), it draws 79.11 mW and
 misses the goal by 16.6 mW (run r25, section Release 1.5, Power). The next
 cuts, none of them taken, are these:
 
@@ -1462,9 +1462,8 @@ later control edge in one phase is not reached by a zero-delay simulation,
 so that phase rests on the argument above.
 
 The regs run also writes registers with the data beat before the address
-and the data bus changed after its handshake, which the mutant check of
-1.5 showed to be untested: the write data gate's enable held at 1 passed
-the bench before.
+and the data bus changed after its handshake, so that the write data
+gate's enable held at 1 fails it.
 
 Layout
 ------
@@ -1487,9 +1486,8 @@ constraints pick when they are read. It read some input ends at FF up to
 session of their own, reads them before the constraints, as sign-off does,
 and pads every end under the route stage's 10 ps margin in both modes with
 delay cells alone, every standing cell keeping its place and master
-(112 delay cells). An earlier version that could resize cells swapped
-port buffers for delay cells, whose slew on long nets broke the 320 ps limit
-at SS (run r26).
+(112 delay cells). It resizes no cell, since a delay cell in place of a
+port buffer on a long net breaks the 320 ps slew limit at SS.
 
 Power
 -----
