@@ -37,6 +37,7 @@ r24   1.4 whole synthesis, make signoff  190dd57   sign-off     +48.0   0      +
 r25   1.3, 1.4 power over rate window    a349483   power, drop  -       -      -      -         -    -
 r26   1.5 layout, trials, record         fd5d8c6   sign-off     +48.8   0      +4.2   0         0    13,561 um2
 r27   release 1.5, make signoff          12fad6c   sign-off     +48.8   0      +4.2   -         0    13,561 um2
+r28   1.4 tool item judged again         b42eac7   equivalence  -       -      -      -         -    -
 ====  =================================  ========  ===========  ======  =====  =====  ========  ===  ===========
 
 r11 is the last whole run with SIGNOFF PASS (every check, the static drop at
@@ -129,3 +130,7 @@ byte for byte and 1.5 as in r26, and its sign-off of 1.5 with the release
 bars passed 28 checks and failed the power goal, held open in the pending
 list, and the record, which lacked four figures of the constraint audits.
 Its sign-off of 1.0 was not run.
+
+r28 judges the open tool item of 1.4 again, the equivalence check against
+the whole 1.4 synthesis, with ``signoff 1.6d``: the same 32 CRC registers
+stay undecided, so the item stays open.
